@@ -1,0 +1,510 @@
+Merganser-OEQ interface
+=======================
+
+This document gives everything that can be seen at the ports of ``merganser_oeq``: the pins, the timing relation between the streams, the packet protocol on the fabric link, the registers, the capture word formats and the behaviour of every reset. It is written so that the block can be verified from it alone. All fields are little-endian bit ranges, and every number is decimal unless it has a ``0x`` prefix.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk_obs_a``
+     - in
+     - 1
+     -
+     - south
+     - converter clock for wide mode, 1105.92 MHz
+   * - ``clk_obs_b``
+     - in
+     - 1
+     -
+     - south
+     - converter clock for narrow mode, 737.28 MHz
+   * - ``clk_tx``
+     - in
+     - 1
+     -
+     - west
+     - transmit clock, same rate as ``core``, any phase
+   * - ``clk_fab``
+     - in
+     - 1
+     -
+     - north
+     - fabric clock, 500 MHz
+   * - ``clk_scan``
+     - in
+     - 1
+     -
+     - north
+     - scan shift clock, 100 MHz
+   * - ``rst_obs_n``
+     - in
+     - 1
+     - async
+     - south
+     - resets the rate control and the core domain
+   * - ``rst_tx_n``
+     - in
+     - 1
+     - async
+     - west
+     - resets the tx domain
+   * - ``rst_fab_n``
+     - in
+     - 1
+     - async
+     - north
+     - resets the fabric side
+   * - ``obs_data``
+     - in
+     - 48
+     - ``core``
+     - south
+     - observation word, two complex samples
+   * - ``obs_valid``
+     - in
+     - 1
+     - ``core``
+     - south
+     - observation word is valid
+   * - ``tx_in_data``
+     - in
+     - 512
+     - ``tx``
+     - west
+     - transmit bus, 64 bits per channel
+   * - ``tx_in_valid``
+     - in
+     - 1
+     - ``tx``
+     - west
+     - transmit word is valid
+   * - ``tx_out_data``
+     - out
+     - 512
+     - ``tx``
+     - east
+     - transmit bus, two cycles after ``tx_in_data``
+   * - ``tx_out_valid``
+     - out
+     - 1
+     - ``tx``
+     - east
+     - ``tx_in_valid`` two cycles later
+   * - ``res_data``
+     - out
+     - 64
+     - ``core``
+     - north
+     - residual word, two complex samples
+   * - ``res_valid``
+     - out
+     - 1
+     - ``core``
+     - north
+     - residual word is valid
+   * - ``fab_in_data``
+     - in
+     - 64
+     - ``fab``
+     - north
+     - request word
+   * - ``fab_in_valid``
+     - in
+     - 1
+     - ``fab``
+     - north
+     - request word is offered
+   * - ``fab_in_ready``
+     - out
+     - 1
+     - ``fab``
+     - north
+     - block takes the request word
+   * - ``fab_out_data``
+     - out
+     - 64
+     - ``fab``
+     - north
+     - response word
+   * - ``fab_out_valid``
+     - out
+     - 1
+     - ``fab``
+     - north
+     - response word is offered
+   * - ``fab_out_ready``
+     - in
+     - 1
+     - ``fab``
+     - north
+     - fabric takes the response word
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - north
+     - test mode: every clock tree runs from ``clk_scan``
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan``
+     - north
+     - shift enable, also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 16
+     - ``scan``
+     - north
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``scan``
+     - north
+     - scan chain outputs, driven low until the chains are stitched
+
+Every port is sampled or launched on the rising edge of its clock. ``scan_mode`` and ``scan_en`` must be 0 in functional operation.
+
+Sample formats
+--------------
+
+A complex sample is a pair of two's-complement numbers, I in the low half and Q in the high half. A word carries two samples, the earlier one in the low half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Sample 0 (earlier)
+     - Sample 1 (later)
+     - Component width
+   * - transmit channel slice ``tx_in_data[64c+63:64c]``
+     - I ``[15:0]``, Q ``[31:16]``
+     - I ``[47:32]``, Q ``[63:48]``
+     - 16 bits
+   * - observation ``obs_data``
+     - I ``[11:0]``, Q ``[23:12]``
+     - I ``[35:24]``, Q ``[47:36]``
+     - 12 bits
+   * - residual ``res_data``
+     - I ``[15:0]``, Q ``[31:16]``
+     - I ``[47:32]``, Q ``[63:48]``
+     - 16 bits, 4 fractional bits
+
+The equalizer uses the upper 12 bits of each transmit component (``x = t[15:4]``, the value truncated toward minus infinity).
+
+Transmit path
+-------------
+
+``tx_out_data`` and ``tx_out_valid`` are ``tx_in_data`` and ``tx_in_valid`` delayed by exactly two ``clk_tx`` cycles: a word sampled at edge k is driven after edge k+2. While the tx domain is in reset both outputs are 0.
+
+Every ``clk_tx`` cycle out of reset writes one word into each channel's reference buffer, whether or not ``tx_in_valid`` is set. A word sampled without valid is stored as zero. The buffers hold 128 words, so the last 256 samples of every channel. Addressing is fixed by the reset: the word sampled at the k-th rising edge of ``clk_tx`` after ``rst_tx_n`` rises (k of 4 or more, with the rise at least 100 ps away from an edge) is stored at address (k - 3) mod 128 in every channel's buffer. Channels 0 to 3 are written from the first pipeline stage and channels 4 to 7 from the second, one cycle later, so a word lands at the same address in every buffer.
+
+Core stream
+-----------
+
+``core`` runs from ``clk_obs_a`` in wide mode and from ``clk_obs_b`` in narrow mode. The observation word sampled at core edge n is word n. Its residual is driven on ``res_data`` after core edge n+3, with ``res_valid`` set, when all of these hold:
+
+- ``obs_valid`` was 1 with word n,
+- a channel is enabled and its engine is in the adapting or frozen state (see below) when word n reaches the error stage.
+
+Otherwise ``res_valid`` is 0 and ``res_data`` is 0.
+
+Alignment
+~~~~~~~~~
+
+The base pointer ``bp`` is a 7-bit word address that advances by one every core cycle. It is set once after every core reset (``rst_obs_n`` or the restart of a rate switch) and after every re-arm, from the tx write pointer as seen through its synchronizer, and never at a channel switch. The ``SNAP`` register gives ``bp`` for the first residual presented after the last snap, so ``bp(n) = SNAP + (n - n0) mod 128``, where n0 is the word of that first residual. Note that the same write pointer can be sampled one word apart at two snaps, because ``tx`` and ``core`` have no fixed phase. Keeping one base for all channels means that a channel switch never moves the alignment.
+
+For channel c at offset D samples (the ``OFFSET`` register of the current rate) and ``p = D mod 2``, word n reads the reference word at address ``a(n) = bp(n) - (D >> 1)`` mod 128 together with the two words before it. Writing ``x(2a+s)`` for sample s of the word at address a, the filter output for sample ``2n + h`` (h = 0, 1) is
+
+.. math::
+
+   y(2n + h) = \sum_{k=0}^{T-1} w_k \, x(2a(n) + h - p - k)
+
+where T is the number of taps (``TAPS``, 3 in this build), ``w_k`` is the complex coefficient of tap k and the product is the full complex product. D must lie between 4 and 240. An offset outside that range reads words that are not yet written or already overwritten, and the output is undefined but the block keeps running.
+
+Residual
+~~~~~~~~
+
+Coefficients are held as 18-bit accumulators per component, ``acc[17:0]``. The filter uses ``w = acc[17:4]``, a 14-bit two's-complement value in units of 2^-12. The residual components are
+
+.. math::
+
+   r_I = \mathrm{sat}_{16}\left( 16 \, o_I - \lfloor y_I / 256 \rfloor \right), \qquad r_Q = \mathrm{sat}_{16}\left( 16 \, o_Q - \lfloor y_Q / 256 \rfloor \right)
+
+where o is the observation sample, y is the exact filter sum in units of 2^-12 (as the products of the integer values give it) and sat16 clamps to the range -32768 to 32767.
+
+Adaptation
+~~~~~~~~~~
+
+The sign of a residual component is -1 when its bit 15 is set and +1 otherwise (so zero counts as positive). For each tap k, word n gives the gradient
+
+.. math::
+
+   G_k(n) = \sum_{h=0}^{1} \left( s_I x_I + s_Q x_Q \right) + j \left( s_Q x_I - s_I x_Q \right)
+
+with ``s`` the signs of the residual of sample ``2n + h`` and ``x = x(2a(n) + h - p - k)``. Each accumulator component is then updated as ``acc = sat18(acc + (G >>> step))``, where ``>>>`` is an arithmetic shift, step is the channel's ``STEP`` field and sat18 clamps to -131072 to 131071.
+
+Word n updates the coefficients when its residual is presented (``res_valid`` set), ``CONTROL.adapt`` is 1 and the engine is adapting. The update from word n is seen first by word n+6, so word m uses the coefficients after the updates of every word up to m-6 and of none after.
+
+Engine states
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - State
+     - Residuals
+     - Updates
+   * - 0
+     - idle (no channel enabled)
+     - no
+     - no
+   * - 1
+     - init (zeroing the coefficient store after ``rst_obs_n``)
+     - no
+     - no
+   * - 2
+     - save, load or settle (a channel is starting)
+     - no
+     - no
+   * - 3
+     - adapting
+     - yes
+     - when ``CONTROL.adapt`` is 1
+   * - 4
+     - frozen (slip seen, waiting for a re-arm)
+     - yes
+     - no
+   * - 5
+     - draining before a rate switch
+     - no
+     - no
+
+A channel start loads the channel's coefficient set from the store, waits ``SETTLE`` + 8 core cycles and then starts adapting. A switch to another channel, or disabling the channel, first stops the residuals, waits until the updates of every residual already presented have landed, and saves the active set to the store. The saved set is therefore the set after the update of the last residual presented.
+
+Slip monitor
+~~~~~~~~~~~~
+
+Every core cycle the distance between the synchronized write pointer and ``bp`` is compared with the distance at the snap. If the two differ by more than one word (a tx reset, a stopped ``clk_tx``, or a frequency error), adaptation stops, the engine goes to the frozen state and ``STATUS.slip`` is set. Both stay until a ``REARM`` request, which snaps ``bp`` again and restarts the channel (load, settle, adapt). Residuals keep flowing while frozen, computed with the frozen coefficients.
+
+Fabric link
+-----------
+
+Both directions use valid and ready. A word moves on a rising ``clk_fab`` edge where valid and ready are both 1. The block holds ``fab_out_data`` stable and ``fab_out_valid`` high until the word is taken, and expects the same of the fabric.
+
+The block handles one request packet at a time. ``fab_in_ready`` falls after the last word of a request and rises again only when the last word of its response has been taken, so responses come back in request order and never interleave. ``fab_in_ready`` is also 0 while either side of the link crossing is in reset, until the configuration image has been sent to the core again.
+
+Requests
+~~~~~~~~
+
+A request is a header word, followed by one data word for the two write requests. The header holds the opcode in ``[63:56]`` and a tag in ``[55:48]``, which the response returns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Request
+     - Words
+     - Header fields
+     - Data word
+   * - ``0x01``
+     - ``REG_WRITE``
+     - 2
+     - register address ``[39:32]``
+     - value ``[31:0]``
+   * - ``0x02``
+     - ``REG_READ``
+     - 1
+     - register address ``[39:32]``
+     -
+   * - ``0x03``
+     - ``COEF_WRITE``
+     - 2
+     - slot ``[36:32]`` (channel times 4 plus tap)
+     - I accumulator ``[17:0]``, Q accumulator ``[35:18]``
+   * - ``0x04``
+     - ``COEF_READ``
+     - 1
+     - slot ``[36:32]``
+     -
+   * - ``0x05``
+     - ``CAPTURE_START``
+     - 1
+     -
+     -
+   * - ``0x06``
+     - ``CAPTURE_READ``
+     - 1
+     - buffer ``[34:32]``, start address ``[23:16]``, count ``[8:0]``
+     -
+   * - ``0x07``
+     - ``RATE_SWITCH``
+     - 1
+     - rate ``[32]`` (0 wide, 1 narrow)
+     -
+   * - ``0x08``
+     - ``REARM``
+     - 1
+     -
+     -
+
+Any other opcode is a one-word request that gets a response with status 2. Header bits not named above are ignored.
+
+Responses
+~~~~~~~~~
+
+Every request gets exactly one response: a header with the opcode in ``[63:56]``, the tag in ``[55:48]``, a status in ``[47:40]`` and the number of data words that follow in ``[15:0]``. The other bits are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+   * - 0
+     - done
+   * - 1
+     - busy: the request would meet an access in progress, and nothing was changed
+   * - 2
+     - unknown opcode or register address
+   * - 3
+     - argument out of range
+
+Only a successful ``REG_READ`` (one word, value in ``[31:0]``), ``COEF_READ`` (one word, accumulators as in ``COEF_WRITE``) and ``CAPTURE_READ`` (count words) carry data. A failed request carries none.
+
+Registers
+---------
+
+The configuration registers form the configuration image. The image is kept on the fabric side and sent to the core with every request, and again after every core reset once it has been written. It returns to its reset values on ``rst_fab_n`` and is then marked not loaded, so it is not sent again after a core reset until the host writes a register. Status registers are read from the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x00``
+     - ``CONTROL``
+     - RW
+     - 0
+     - ``[0]`` enable, ``[3:1]`` channel, ``[4]`` adapt
+   * - ``0x01``
+     - ``SETTLE``
+     - RW
+     - 16
+     - ``[7:0]`` settle cycles
+   * - ``0x02``
+     - ``STEP``
+     - RW
+     - ``0x88888888``
+     - step shift of channel c in ``[4c+3:4c]``
+   * - ``0x10`` to ``0x17``
+     - ``OFFSET`` of channel 0 to 7
+     - RW
+     - ``0x0808``
+     - ``[7:0]`` offset D in wide mode, ``[15:8]`` offset D in narrow mode
+   * - ``0x20``
+     - ``STATUS``
+     - RO
+     -
+     - ``[2:0]`` engine state, ``[3]`` slip, ``[4]`` capture running, ``[5]`` capture done, ``[6]`` rate (1 narrow), ``[7]`` coefficient store initialized, ``[10:8]`` active channel
+   * - ``0x21``
+     - ``SNAP``
+     - RO
+     -
+     - ``[6:0]`` base pointer of the first residual after the last snap
+
+Unused bits read as 0 and are ignored on write. A write to a read-only or unknown address, or a read of an unknown address, gets status 2. A write of ``CONTROL`` takes effect in the core when the request arrives there, before its response is sent: a new channel, or a change of the enable bit, starts the switch described under Engine states. Changes of ``STEP`` apply from the next update, and changes of ``OFFSET`` and ``SETTLE`` apply at the next channel start.
+
+Coefficient store
+-----------------
+
+After ``rst_obs_n`` the core writes zero to all 32 slots before it accepts any request (engine state 1). The store keeps its contents through the restart of a rate switch. A slot is addressed by channel and tap (channel times 4 plus tap), and taps at or above ``TAPS`` are stored but never used.
+
+Captures
+--------
+
+``CAPTURE_START`` clears ``STATUS.capture done``, sets ``STATUS.capture running`` and answers at once. From then on, each residual presented is also written, with its own observation word, into the capture buffers: entry i (0 to 1023) goes to address ``i mod 256`` of observation buffer ``i / 256`` (buffers 0 to 3) and of residual buffer ``4 + i / 256`` (buffers 4 to 7). After entry 1023 the capture stops and sets ``STATUS.capture done``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Word
+   * - 0 to 3
+     - ``[47:0]`` the observation word of the residual, ``[63:48]`` zero
+   * - 4 to 7
+     - ``[63:0]`` the residual word as driven on ``res_data``
+
+``CAPTURE_READ`` returns count words from the buffer, starting at the start address. Count must lie between 1 and 256 and start plus count must not exceed 256, or the status is 3.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``CAPTURE_READ`` while a capture runs
+     - status 1, no data; the capture goes on
+   * - ``CAPTURE_START`` while a capture runs
+     - status 1; the running capture goes on
+   * - ``COEF_WRITE`` to a slot of the channel that is active (engine state 2, 3 or 4)
+     - status 1, the store is unchanged
+   * - ``COEF_READ`` of a slot of the active channel
+     - the value saved at its last save or write, not the live register
+   * - any request while the store is being initialized, saved or loaded
+     - waits in the core until that finishes, then runs
+   * - ``REG_WRITE`` of ``CONTROL`` during a capture
+     - carried out; the capture goes on, and stores only the residuals presented
+   * - ``RATE_SWITCH``
+     - the engine drains and saves, the response is sent, and the core restarts once that response has left the block; ``fab_in_ready`` stays 0 until the restart has finished and the image has been sent again
+   * - ``RATE_SWITCH`` to the rate already in use
+     - the same, including the restart
+   * - ``fab_out_ready`` held low
+     - the response waits in the block; ``fab_in_ready`` stays 0 until it has gone
+   * - ``fab_in_valid`` while ``fab_in_ready`` is 0
+     - the word is not taken and must be held
+
+Rate switch
+-----------
+
+A ``RATE_SWITCH`` request drains and saves as for a channel switch. The response is then sent and, once it has been taken by the fabric, the core domain is held in reset, the running converter clock is stopped at the clock mux, the other one is started once the first is seen stopped, and the core leaves reset a fixed number of new core cycles later. The fabric side then sends the image again, the core snaps ``bp`` and restarts the channel of ``CONTROL`` from its saved set with the offsets of the new rate. The core clock has no high or low pulse shorter than half the period of ``clk_obs_a`` (452 ps) during the switch. The rate select sits on the converter side and only ``rst_obs_n`` clears it (to wide).
+
+Resets
+------
+
+Each reset asserts asynchronously and is released through a synchronizer in each domain that it clears. The clocks must run while a reset is asserted. Each reset must be held low for at least 20 ns, which covers every synchronizer, pipeline and handshake that it clears at the slowest clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``rst_obs_n``
+     - rate select (back to wide), core domain, coefficient store (zeroed after release), both halves of the link crossing (any request in flight gets no response)
+     - tx domain, the configuration image
+   * - ``rst_tx_n``
+     - tx pipeline and write pointers (``tx_out_*`` low)
+     - everything else; an adapting channel sees a slip
+   * - ``rst_fab_n``
+     - configuration image (to reset values, not loaded), both halves of the link crossing
+     - core domain: the engine, the coefficients and the residual stream go on unchanged
+   * - core restart (rate switch)
+     - core domain, both halves of the link crossing
+     - rate select, coefficient store, tx domain, the configuration image
+
+After a reset ends, the first request may be offered at once. It is taken when ``fab_in_ready`` rises.
