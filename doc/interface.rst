@@ -295,7 +295,7 @@ A channel start loads the channel's coefficient set from the store, waits ``SETT
 Slip monitor
 ~~~~~~~~~~~~
 
-Every core cycle the distance between the synchronized write pointer and ``bp`` is compared with the distance at the snap. If the two differ by more than one word (a tx reset, a stopped ``clk_tx``, or a frequency error), adaptation stops, the engine goes to the frozen state and ``STATUS.slip`` is set. Both stay until a ``REARM`` request, which snaps ``bp`` again and restarts the channel (load, settle, adapt). Residuals keep flowing while frozen, computed with the frozen coefficients.
+Every core cycle the distance between the synchronized write pointer and ``bp`` is compared with the distance at the snap. If the two differ by more than one word (a tx reset, a stopped ``clk_tx``, or a frequency error), adaptation stops, the engine goes to the frozen state and ``STATUS.slip`` is set. Both stay until a ``REARM`` request, which saves the frozen set, snaps ``bp`` again and restarts the channel (load, settle, adapt), so adaptation goes on from the frozen coefficients. Residuals keep flowing while frozen, computed with the frozen coefficients. The monitor runs whenever a channel is enabled, and a channel switch made while ``STATUS.slip`` is set ends in the frozen state. The freeze follows the event by a few cycles, because a drift of one word is allowed.
 
 Fabric link
 -----------
@@ -379,7 +379,7 @@ Every request gets exactly one response: a header with the opcode in ``[63:56]``
    * - 3
      - argument out of range
 
-Only a successful ``REG_READ`` (one word, value in ``[31:0]``), ``COEF_READ`` (one word, accumulators as in ``COEF_WRITE``) and ``CAPTURE_READ`` (count words) carry data. A failed request carries none.
+Where two statuses apply, the lower number is returned (a ``CAPTURE_READ`` that is out of range during a capture gets status 1). Only a successful ``REG_READ`` (one word, value in ``[31:0]``), ``COEF_READ`` (one word, accumulators as in ``COEF_WRITE``) and ``CAPTURE_READ`` (count words) carry data. A failed request carries none.
 
 Registers
 ---------
@@ -425,7 +425,7 @@ The configuration registers form the configuration image. The image is kept on t
      -
      - ``[6:0]`` base pointer of the first residual after the last snap
 
-Unused bits read as 0 and are ignored on write. A write to a read-only or unknown address, or a read of an unknown address, gets status 2. A write of ``CONTROL`` takes effect in the core when the request arrives there, before its response is sent: a new channel, or a change of the enable bit, starts the switch described under Engine states. Changes of ``STEP`` apply from the next update, and changes of ``OFFSET`` and ``SETTLE`` apply at the next channel start.
+Unused bits read as 0 and are ignored on write. A write to a read-only or unknown address, or a read of an unknown address, gets status 2. A write of ``CONTROL`` takes effect in the core when the request arrives there, before its response is sent: a new channel, or a change of the enable bit, starts the switch described under Engine states. Changes of ``STEP`` apply from the next update that lands, and changes of ``OFFSET`` and ``SETTLE`` apply at the next channel start.
 
 Coefficient store
 -----------------
@@ -504,7 +504,7 @@ Each reset asserts asynchronously and is released through a synchronizer in each
      - configuration image (to reset values, not loaded), both halves of the link crossing
      - core domain: the engine, the coefficients and the residual stream go on unchanged
    * - core restart (rate switch)
-     - core domain, both halves of the link crossing
+     - core domain (the capture status bits too), both halves of the link crossing
      - rate select, coefficient store, tx domain, the configuration image
 
 After a reset ends, the first request may be offered at once. It is taken when ``fab_in_ready`` rises.
