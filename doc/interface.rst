@@ -295,7 +295,7 @@ A channel start loads the channel's coefficient set from the store, waits ``SETT
 Slip monitor
 ~~~~~~~~~~~~
 
-Every core cycle the distance between the synchronized write pointer and ``bp`` is compared with the distance at the snap. If the two differ by more than one word (a tx reset, a stopped ``clk_tx``, or a frequency error), adaptation stops, the engine goes to the frozen state and ``STATUS.slip`` is set. Both stay until a ``REARM`` request, which saves the frozen set, snaps ``bp`` again and restarts the channel (load, settle, adapt), so adaptation goes on from the frozen coefficients. Residuals keep flowing while frozen, computed with the frozen coefficients. The monitor runs whenever a channel is enabled, and a channel switch made while ``STATUS.slip`` is set ends in the frozen state. The freeze follows the event by a few cycles, because a drift of one word is allowed.
+Every core cycle the distance between the synchronized write pointer and ``bp`` is compared with the distance at the snap. If the two differ by more than one word (a tx reset, a stopped ``clk_tx``, or a frequency error), adaptation stops, the engine goes to the frozen state and ``STATUS.slip`` is set. Both stay until a ``REARM`` request, which saves the frozen set, snaps ``bp`` again and restarts the channel (load, settle, adapt), so adaptation goes on from the frozen coefficients. Residuals keep flowing while frozen, computed with the frozen coefficients. The monitor runs whenever a channel is enabled, except between a ``REARM`` and its new snap, and a channel switch made while ``STATUS.slip`` is set ends in the frozen state. The freeze follows the event by a few cycles, because a drift of one word is allowed.
 
 Fabric link
 -----------
