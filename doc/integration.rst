@@ -1,0 +1,120 @@
+Merganser-OEQ integration notes
+===============================
+
+Merganser-OEQ (``merganser_oeq``) is one flat ASAP7 block, planned at about 215 by 135 um, with 17 SRAM macros inside. The transceiver carries one instance, placed in the transmit bus between the DPD actuator on its west side and the DAC interface on its east side, with the observation ADC interface to the south and the adaptation processor and fabric router to the north. The pins are described in *Merganser-OEQ interface*, section *Ports*, and their placement along the edges in *Merganser-OEQ specification*, section *Floorplan*.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Content
+   * - GDS
+     - the routed block with its macros as placed
+   * - LEF
+     - the abstract, with the signal pins at the edges on M4 to M7 and the supply pins on M9
+   * - Liberty
+     - one timing model per mode (wide, narrow, shift), each at SS and FF
+   * - SDC
+     - one file per mode (wide, narrow, shift) with the clocks, port budgets and crossing bounds of the block
+   * - Netlist
+     - the final Verilog netlist of the routed database, with the scan chains stitched
+   * - SPEF
+     - parasitics of the routed database at each corner
+   * - Pin order
+     - each port with its edge, layer and position, in the order in which it is placed
+
+The Makefile writes all views from the routed database. The routed database is not built yet, so none of these views is available today. Until the chains are stitched, ``scan_out`` is tied low in the netlist.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Requirement
+   * - ``clk_obs_a``
+     - 1105.92 MHz
+     - running in both functional modes
+   * - ``clk_obs_b``
+     - 737.28 MHz
+     - running in both functional modes
+   * - ``clk_tx``
+     - equal to the core rate of the mode
+     - any phase to the converter clocks
+   * - ``clk_fab``
+     - 500 MHz
+     - asynchronous to the others
+   * - ``clk_scan``
+     - 100 MHz
+     - test only
+
+Both converter clocks must run in wide and in narrow mode. The rate control runs on ``clk_obs_a`` and the glitch-free mux needs both sources to switch, so a stopped converter clock leaves a rate switch unfinished. The rate changes only through a ``RATE_SWITCH`` request. A ``clk_tx`` that stops or drifts during adaptation is seen as a slip, and the channel waits for a re-arm.
+
+The clocks must run while a reset is asserted, because the block's flops take a synchronous reset from a synchronizer in each domain. Each of ``rst_obs_n``, ``rst_tx_n`` and ``rst_fab_n`` must be held low for at least 20 ns. The resets can be asserted in any order and at any time, alone or together. What each one clears is listed in *Merganser-OEQ interface*, section *Resets*.
+
+At the slow corner the ``core`` tree has an insertion delay of 380 ps from the converter clock pins, through the rate mux, and the ``tx`` tree 350 ps from ``clk_tx``, which matches the neighbours' flops on the transmit bus. Skew within each tree is at most 80 ps.
+
+Port budgets
+------------
+
+Delays are in ps and count from the mean clock arrival at the block's port registers. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs see 4 fF. Minimum output delays are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input, wide / narrow
+     - Input minimum
+     - Output, wide / narrow
+   * - Observation in
+     - ``obs_data``, ``obs_valid``
+     - ``core``
+     - 405 / 610
+     - 30
+     -
+   * - Transmit in
+     - ``tx_in_data``, ``tx_in_valid``
+     - ``tx``
+     - 450 / 680
+     - 0
+     -
+   * - Transmit out
+     - ``tx_out_data``, ``tx_out_valid``
+     - ``tx``
+     -
+     -
+     - 450 / 680
+   * - Residual out
+     - ``res_data``, ``res_valid``
+     - ``core``
+     -
+     -
+     - 360 / 540
+   * - Fabric
+     - ``fab_in_*``, ``fab_out_*``
+     - ``fab``
+     - 1100
+     - 0
+     - 1100
+
+The scan ports are timed on ``clk_scan`` in shift only, with the delays given in the shift SDC. The resets are asynchronous inputs.
+
+Scan
+----
+
+The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, shifted on ``clk_scan`` at 100 MHz with ``scan_en`` high. Each chain stays inside one clock tree. ``scan_en`` is also the test enable of the block's clock gates, so the registers behind them shift too. ``scan_mode`` switches every tree to ``clk_scan`` through a test mux that is not glitch-free. It is static, and must be changed only while all three resets are asserted. In functional operation ``scan_mode`` and ``scan_en`` are 0.
+
+The reset synchronizers and the converter-side flops of the rate control are not on the chains.
+
+Power
+-----
+
+The supply pins, ``VDD`` and ``VSS``, are straps on M9 across the whole block. M8 and M9 carry only power, and signals inside the block stop at M7. The block's own static drop from its M9 pins to the cells stays within 3% of 0.63 V (18.9 mV) per rail, so the drop of the chip's grid above those pins must be budgeted separately. The estimated draw is about 87 mW in wide mode, 57 mW of it in the macros. The figures for the macros rest on their typical-only views and the standard-cell part is an estimate until the sign-off power analysis has run on the routed database.
