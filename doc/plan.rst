@@ -343,6 +343,8 @@ The flow and the constraints find objects by name, so these names are fixed.
      - three-stage synchronizers without reset, each stage feeding only the next
    * - ``u_en_sync_a*``, ``u_en_sync_b*``
      - the rate mux's enable synchronizers, kept off the scan chains
+   * - ``u_rate_ctrl`` flops on ``clk_obs_a`` and ``clk_obs_b``
+     - rate select and switch sequencer, kept off the scan chains because the converter clocks have no test mux
    * - ``u_clock_gate*``
      - clock gates
    * - ``*tx_stage1_*``, ``*tx_stage2_*``
