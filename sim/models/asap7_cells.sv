@@ -1,0 +1,63 @@
+// Behavioural models of the kit cells that the RTL instantiates, from their Liberty functions
+
+module ICGx2_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
+
+module INVx2_ASAP7_75t_L (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = ~A;
+
+endmodule
+
+module AO22x2_ASAP7_75t_L (
+  input  logic A1,
+  input  logic A2,
+  input  logic B1,
+  input  logic B2,
+  output logic Y
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule
+
+module OR2x2_ASAP7_75t_L (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+
+  assign Y = A | B;
+
+endmodule
+
+module DFFHQNx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic D,
+  output logic QN
+);
+
+  always_ff @(posedge CLK) begin
+    QN <= ~D;
+  end
+
+endmodule
