@@ -15,7 +15,7 @@ The plan of Merganser-OEQ was reviewed before design work, by reviewers who had 
    * - R1
      - The sample window held two words, which is four samples. Three taps at an odd offset need samples from three words (r(2n-5) to r(2n-2), for example), and four taps need five samples at any offset. One tap of one phase then had no valid sample, and residuals and gradients were wrong for half of all offsets.
      - high
-     - A2 keeps the current word and the two before it, six samples, and G delays the same window.
+     - A2 draws on the current word and the two before it and keeps the five samples that the offset parity selects, and G delays the same window.
      - testbench offset run at odd and even offsets and at 4 and 240, bit-exact to the model, and the project's own simulation at ``TAPS`` 4
    * - R2
      - The coefficient store is an SRAM without reset. After ``rst_obs_n`` the first channel start loaded a slot that was never written, X in simulation and random in silicon. A rate switch also dropped the active set without saving it, so residuals after the restart could not match the model.

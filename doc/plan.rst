@@ -43,7 +43,7 @@ Units and data flow
      - ``obs_a``, ``obs_b``, ``core``
      - glitch-free rate mux, switch sequencer, core reset and restart
 
-On each ``clk_tx`` cycle the reference tap writes one 64-bit word (two samples) of each channel into that channel's buffer. In the core domain the alignment unit reads the selected channel's buffer a programmed offset behind the write side and builds a six-sample window. The FIR forms two filter outputs per cycle from the window and the current coefficients. The LMS engine subtracts them from the aligned observation, drives the residual, and updates the coefficients from the residual signs. The capture unit can record 1,024 observation and residual word pairs and returns them on the fabric link. The sample and word formats are those of *Merganser-OEQ interface*, section *Sample formats*.
+On each ``clk_tx`` cycle the reference tap writes one 64-bit word (two samples) of each channel into that channel's buffer. In the core domain the alignment unit reads the selected channel's buffer a programmed offset behind the write side and builds a five-sample window, with the offset parity already applied. The FIR forms two filter outputs per cycle from the window and the current coefficients. The LMS engine subtracts them from the aligned observation, drives the residual, and updates the coefficients from the residual signs. The capture unit can record 1,024 observation and residual word pairs and returns them on the fabric link. The sample and word formats are those of *Merganser-OEQ interface*, section *Sample formats*.
 
 The transmit bus itself is only retimed. It enters on the west edge, passes two tx registers and leaves on the east edge two cycles later, and the reference buffers are tapped from those two registers.
 
@@ -209,7 +209,7 @@ Word n is the observation word that the input register samples at core edge n. T
      - buffer data through a 4:1 mux beside each buffer group and a 2:1 mux at the datapath
    * - A2
      - n-1
-     - six-sample window from the words at a(n), a(n)-1 and a(n)-2, truncated to 12 bits
+     - five-sample window from the words at a(n), a(n)-1 and a(n)-2, truncated to 12 bits and shifted by the offset parity
    * - B
      - n-1
      - coefficients, Booth-encoded, one register copy per phase
@@ -287,9 +287,9 @@ The units meet at the signals below. Names are those of the top-level netlist.
    * - ``ref_wp_core``
      - ref tap to align
      - write pointer in the core domain, converted from Gray and registered
-   * - ``window``, ``window_parity``
+   * - ``window``
      - align to FIR, LMS
-     - sample j (0 oldest, 5 newest) in bits [24j+11:24j] (I) and [24j+23:24j+12] (Q), equal to x(2a-4+j), and the offset parity p
+     - sample m (0 oldest, 4 newest) in bits [24m+11:24m] (I) and [24m+23:24m+12] (Q), equal to x(2a-3-p+m), with the offset parity p already applied
    * - ``obs_aligned``, ``obs_aligned_valid``, ``word_base``
      - align to LMS
      - word n at edge n+1 with bp(n)
@@ -327,7 +327,7 @@ The units meet at the signals below. Names are those of the top-level netlist.
      - rate control to core
      - core reset (pin or restart), core reset from the pin only, and the rate in use
 
-For phase h and tap k the FIR takes window sample 4 + h - p - k, so six samples serve up to four taps at either parity. ``cmd_ready`` is low while the store is being zeroed, saved or loaded, so a request waits in the core as *Merganser-OEQ interface* requires.
+For phase h and tap k the FIR and the LMS gradient take window sample 3 + h - k, so five samples serve up to four taps and no parity select is left in F1. ``cmd_ready`` is low while the store is being zeroed, saved or loaded, so a request waits in the core as *Merganser-OEQ interface* requires.
 
 The flow and the constraints find objects by name, so these names are fixed.
 

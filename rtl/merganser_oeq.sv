@@ -110,8 +110,7 @@ module merganser_oeq #(
   logic [7:0]   align_offset;
   logic [2:0]   align_channel;
   logic         align_snap;
-  logic [143:0] window;
-  logic         window_parity;
+  logic [119:0] window;
   logic [47:0]  obs_aligned;
   logic         obs_aligned_valid;
   logic [6:0]   word_base;
@@ -131,7 +130,6 @@ module merganser_oeq #(
     .ref_rd_word       (ref_rd_word),
     .ref_wp_core       (ref_wp_core),
     .window            (window),
-    .window_parity     (window_parity),
     .obs_aligned       (obs_aligned),
     .obs_aligned_valid (obs_aligned_valid),
     .word_base         (word_base),
@@ -149,7 +147,6 @@ module merganser_oeq #(
     .scan_en       (scan_en),
     .enable        (fir_enable),
     .window        (window),
-    .window_parity (window_parity),
     .coef          (coef),
     .fir_out       (fir_out)
   );
@@ -207,7 +204,6 @@ module merganser_oeq #(
     .align_channel     (align_channel),
     .align_snap        (align_snap),
     .window            (window),
-    .window_parity     (window_parity),
     .obs_aligned       (obs_aligned),
     .obs_aligned_valid (obs_aligned_valid),
     .word_base         (word_base),

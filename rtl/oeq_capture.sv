@@ -287,20 +287,26 @@ module oeq_capture (
   end
 
   // Capture buffers
-  logic [63:0] buffer_data [8];
+  logic [511:0] buffer_data;
 
-  for (genvar b = 0; b < 8; b++) begin : g_capture
+  genvar buffer_index;
+
+  for (buffer_index = 0; buffer_index < 8; buffer_index++) begin : g_capture
+    logic [63:0] rdata;
+
     oeq_cap_buffer u_cap_ram (
       .clk   (clk_core),
-      .ce    (ram_enable[b]),
+      .ce    (ram_enable[buffer_index]),
       .we    (ram_write),
       .addr  (ram_address),
-      .wdata (b < 4 ? {16'd0, write_observation} : write_residual),
-      .rdata (buffer_data[b])
+      .wdata (buffer_index < 4 ? {16'd0, write_observation} : write_residual),
+      .rdata (rdata)
     );
+
+    assign buffer_data[64*buffer_index +: 64] = rdata;
   end
 
-  assign read_data = buffer_data[read_buffer];
+  assign read_data = buffer_data[64*read_buffer +: 64];
 
   // Invariants
   always_ff @(posedge clk_core) begin

@@ -1,4 +1,4 @@
-// Two-phase complex FIR. Every core cycle it filters the six-sample window of one word with TAPS
+// Two-phase complex FIR. Every core cycle it filters the five-sample window of one word with TAPS
 // complex coefficients and gives the exact sums for both samples of the word, two cycles after the
 // window. The coefficients are Booth-encoded here and registered once per phase (B), each phase
 // forms its partial products and the first carry-save levels (F1), then the remaining levels and
@@ -14,9 +14,8 @@ module oeq_fir #(
   input  logic                 enable,
   // Window samples below 4 - TAPS are left unused at fewer than four taps
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [143:0]         window,
+  input  logic [119:0]         window,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic                 window_parity,
   input  logic [TAPS*28-1:0]   coef,
   output logic [4*32-1:0]      fir_out
 );
@@ -87,7 +86,7 @@ module oeq_fir #(
     end
   end
 
-  // Phase 0 gives y(2n) from window samples 4 - TAPS to 4, phase 1 gives y(2n+1) from one later
+  // Phase 0 gives y(2n) from window samples 4 - TAPS to 3, phase 1 gives y(2n+1) from one later
   logic [SUM_WIDTH-1:0] sum_i [2];
   logic [SUM_WIDTH-1:0] sum_q [2];
 
@@ -105,8 +104,7 @@ module oeq_fir #(
       .booth_neg     (booth_neg),
       .correction_i  (correction_i),
       .correction_q  (correction_q),
-      .samples       (window[24*(4+phase-TAPS) +: 24*(TAPS+1)]),
-      .window_parity (window_parity),
+      .samples       (window[24*(4+phase-TAPS) +: 24*TAPS]),
       .sum_i         (sum_i[phase]),
       .sum_q         (sum_q[phase])
     );

@@ -17,8 +17,7 @@ module oeq_fir_phase #(
   input  logic [TAPS*14-1:0]    booth_neg,
   input  logic [27:0]           correction_i,
   input  logic [27:0]           correction_q,
-  input  logic [TAPS*24+23:0]   samples,
-  input  logic                  window_parity,
+  input  logic [TAPS*24-1:0]    samples,
   output logic [27:0]           sum_i,
   output logic [27:0]           sum_q
 );
@@ -72,16 +71,13 @@ module oeq_fir_phase #(
     end
   end
 
-  // Sample of each tap, the newest for tap 0, one further back at an odd offset
+  // Sample of each tap, the newest for tap 0
   logic [11:0] sample_i [TAPS];
   logic [11:0] sample_q [TAPS];
 
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_sample
-    localparam int EVEN = TAPS - tap;
-    localparam int ODD  = TAPS - 1 - tap;
-
-    assign sample_i[tap] = window_parity ? samples[24*ODD +: 12]    : samples[24*EVEN +: 12];
-    assign sample_q[tap] = window_parity ? samples[24*ODD+12 +: 12] : samples[24*EVEN+12 +: 12];
+    assign sample_i[tap] = samples[24*(TAPS-1-tap) +: 12];
+    assign sample_q[tap] = samples[24*(TAPS-1-tap)+12 +: 12];
   end
 
   // Partial products: I = w_I x_I - w_Q x_Q, Q = w_I x_Q + w_Q x_I

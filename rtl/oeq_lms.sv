@@ -41,9 +41,8 @@ module oeq_lms #(
   output logic                 align_snap,
   // Window samples below 4 - TAPS are left unused at fewer than four taps
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [143:0]         window,
+  input  logic [119:0]         window,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic                 window_parity,
   input  logic [47:0]          obs_aligned,
   input  logic                 obs_aligned_valid,
   input  logic [6:0]           word_base,
@@ -504,14 +503,14 @@ module oeq_lms #(
   );
 
   // G: gradient of each tap over both samples, from the residual signs and the window of the same
-  // word. The delay line keeps only the TAPS + 1 samples that the offset parity selects, so that
-  // sample m serves tap k of phase h where m = TAPS - 1 + h - k.
+  // word. The delay line keeps only the TAPS + 1 newest samples, so that sample m serves tap k of
+  // phase h where m = TAPS - 1 + h - k.
   logic [TAPS*24+23:0] window_used;
   logic [TAPS*24+23:0] window_delay [3];
   logic [14:0]         gradient_i [TAPS];
   logic [14:0]         gradient_q [TAPS];
 
-  assign window_used = window_parity ? window[24*(4-TAPS) +: 24*(TAPS+1)] : window[24*(5-TAPS) +: 24*(TAPS+1)];
+  assign window_used = window[24*(4-TAPS) +: 24*(TAPS+1)];
 
   always_comb begin
     for (int tap = 0; tap < TAPS; tap++) begin

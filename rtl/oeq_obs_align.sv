@@ -1,7 +1,8 @@
 // Observation alignment: reads the reference words that meet each observation word in the error stage.
 // The read pointer a0_ptr runs four words ahead of the observation input register and is snapped
 // from the synchronized write pointer on align_snap. The reference word comes back two cycles later and
-// is shifted into a six-sample window, while the slip monitor watches the pointer distance.
+// goes into a five-sample window that already has the offset parity applied, so the FIR and the LMS
+// take a fixed sample per tap. The slip monitor watches the pointer distance.
 
 module oeq_obs_align (
   input  logic         clk,
@@ -23,8 +24,7 @@ module oeq_obs_align (
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [6:0]   ref_wp_core,
 
-  output logic [143:0] window,
-  output logic         window_parity,
+  output logic [119:0] window,
   output logic [47:0]  obs_aligned,
   output logic         obs_aligned_valid,
   output logic [6:0]   word_base,
@@ -52,6 +52,7 @@ module oeq_obs_align (
   // A0: read pointer and buffer address
   logic [6:0] a0_ptr;
   logic [6:0] a0_ptr_next;
+  logic       a0_parity;
 
   assign a0_ptr_next = align_snap ? ref_wp_core - 7'd1 : a0_ptr + 7'd1;
 
@@ -61,11 +62,13 @@ module oeq_obs_align (
       ref_rd_addr    <= '0;
       ref_rd_channel <= '0;
       ref_rd_en      <= 1'b0;
+      a0_parity      <= 1'b0;
     end else begin
       a0_ptr         <= a0_ptr_next;
       ref_rd_addr    <= a0_ptr_next - 7'(align_offset >> 1);
       ref_rd_channel <= align_channel;
       ref_rd_en      <= 1'b1;
+      a0_parity      <= align_offset[0];
     end
   end
 
@@ -82,23 +85,31 @@ module oeq_obs_align (
 
   // A1: reference word, truncated to 12-bit components
   logic [47:0] a1_word;
+  logic        a1_parity;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      a1_word <= '0;
+      a1_word   <= '0;
+      a1_parity <= 1'b0;
     end else begin
-      a1_word <= {ref_rd_word[63:52], ref_rd_word[47:36], ref_rd_word[31:20], ref_rd_word[15:4]};
+      a1_word   <= {ref_rd_word[63:52], ref_rd_word[47:36], ref_rd_word[31:20], ref_rd_word[15:4]};
+      a1_parity <= a0_parity;
     end
   end
 
-  // A2: window of the current word and the two before it
+  // A2: window sample m is x(2a - 3 - p + m), so samples 0 to 2 are samples 2 to 4 of the previous
+  // word's window at either parity. At an odd offset sample 3 is the late sample of word a - 1, which
+  // the previous window does not hold, so previous_late keeps it for one cycle.
+  logic [23:0] previous_late;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      window        <= '0;
-      window_parity <= 1'b0;
+      window         <= '0;
+      previous_late  <= '0;
     end else begin
-      window        <= {a1_word, window[143:48]};
-      window_parity <= align_offset[0];
+      window[71:0]   <= window[119:48];
+      window[119:72] <= a1_parity ? {a1_word[23:0], previous_late} : a1_word;
+      previous_late  <= a1_word[47:24];
     end
   end
 

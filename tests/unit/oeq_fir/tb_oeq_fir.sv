@@ -9,8 +9,7 @@ module tb_oeq_fir;
   logic                clk;
   logic                rst;
   logic                enable;
-  logic [143:0]        window;
-  logic                window_parity;
+  logic [119:0]        window;
   logic [TAPS*28-1:0]  coef;
   logic [127:0]        fir_out;
 
@@ -20,7 +19,6 @@ module tb_oeq_fir;
     .scan_en       (1'b0),
     .enable        (enable),
     .window        (window),
-    .window_parity (window_parity),
     .coef          (coef),
     .fir_out       (fir_out)
   );
@@ -42,6 +40,10 @@ module tb_oeq_fir;
     endcase
   endfunction
 
+  // Samples x(2a - 4) to x(2a + 1) of the current word, x(s) at index s - (2a - 4)
+  logic [143:0] samples;
+  logic         offset_parity;
+
   function automatic int sample_value(input logic [143:0] words, input int index, input int part);
     return int'(signed'(words[24*index+12*part +: 12]));
   endfunction
@@ -50,7 +52,7 @@ module tb_oeq_fir;
     return int'(signed'(coefs[28*tap+14*part +: 14]));
   endfunction
 
-  // y(2n + h) = sum over k of w_k x(2a + h - p - k), window sample j = x(2a - 4 + j)
+  // y(2n + h) = sum over k of w_k x(2a + h - p - k)
   function automatic logic [127:0] expected(input logic [143:0] words, input logic parity,
                                             input logic [TAPS*28-1:0] coefs);
     logic [127:0] result;
@@ -85,7 +87,7 @@ module tb_oeq_fir;
   task automatic randomize_inputs(input int mode);
     for (int j = 0; j < 6; j++) begin
       for (int part = 0; part < 2; part++) begin
-        window[24*j+12*part +: 12] = (mode == 1) ? 12'h800 : 12'(pick(12));
+        samples[24*j+12*part +: 12] = (mode == 1) ? 12'h800 : 12'(pick(12));
       end
     end
     for (int k = 0; k < TAPS; k++) begin
@@ -99,10 +101,15 @@ module tb_oeq_fir;
     end
     if (mode == 2) begin
       for (int j = 0; j < 6; j++) begin
-        window[24*j +: 24] = {12'h7ff, 12'h800};
+        samples[24*j +: 24] = {12'h7ff, 12'h800};
       end
     end
-    window_parity = 1'($urandom_range(1));
+    offset_parity = 1'($urandom_range(1));
+
+    // Window sample m = x(2a - 3 - p + m)
+    for (int m = 0; m < 5; m++) begin
+      window[24*m +: 24] = samples[24*(m + 1 - int'(offset_parity)) +: 24];
+    end
   endtask
 
   // Reference pipeline: the coefficients are registered (B) one enabled edge before the window
@@ -119,7 +126,8 @@ module tb_oeq_fir;
     rst = 1'b1;
     enable = 1'b0;
     window = '0;
-    window_parity = 1'b0;
+    samples = '0;
+    offset_parity = 1'b0;
     coef = '0;
     model_coef = '0;
     model_stage1 = '0;
@@ -143,7 +151,7 @@ module tb_oeq_fir;
       @(posedge clk);
       if (enable) begin
         model_out = model_stage1;
-        model_stage1 = expected(window, window_parity, model_coef);
+        model_stage1 = expected(samples, offset_parity, model_coef);
         model_coef = coef;
       end
       #1;

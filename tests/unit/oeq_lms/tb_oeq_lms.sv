@@ -41,8 +41,8 @@ module tb_oeq_lms;
   logic [7:0]          align_offset;
   logic [2:0]          align_channel;
   logic                align_snap;
-  logic [143:0]        window;
-  logic                window_parity;
+  logic [119:0]        window;
+  logic                offset_parity;
   logic [47:0]         obs_aligned;
   logic                obs_aligned_valid;
   logic [6:0]          word_base;
@@ -85,7 +85,6 @@ module tb_oeq_lms;
     .align_channel     (align_channel),
     .align_snap        (align_snap),
     .window            (window),
-    .window_parity     (window_parity),
     .obs_aligned       (obs_aligned),
     .obs_aligned_valid (obs_aligned_valid),
     .word_base         (word_base),
@@ -114,9 +113,10 @@ module tb_oeq_lms;
     end
   endtask
 
-  // Stimulus of each word n: window (registered at n-1), observation and FIR sums (at n+1)
-  logic [143:0] word_window [WORDS];
-  logic         word_parity [WORDS];
+  // Stimulus of each word n: samples x(2a - 4) to x(2a + 1) with x(s) at index s - (2a - 4) and the
+  // offset parity, from which the window registered at n-1 is built, observation and FIR sums (at n+1)
+  logic [143:0] word_samples [WORDS];
+  logic         word_parity  [WORDS];
   logic [47:0]  word_obs    [WORDS];
   logic         word_valid  [WORDS];
   logic [127:0] word_fir    [WORDS];
@@ -135,7 +135,7 @@ module tb_oeq_lms;
 
   task automatic make_word(input int n);
     for (int j = 0; j < 12; j++) begin
-      word_window[n][12*j +: 12] = (stimulus == 0) ? 12'($urandom) : 12'(1024 + $urandom_range(1023));
+      word_samples[n][12*j +: 12] = (stimulus == 0) ? 12'($urandom) : 12'(1024 + $urandom_range(1023));
     end
     for (int j = 0; j < 4; j++) begin
       case (stimulus)
@@ -146,7 +146,7 @@ module tb_oeq_lms;
       word_fir[n][32*j +: 32] = (stimulus == 0) ? random_sum() : 32'd0;
     end
     word_valid[n] = (stimulus != 0) || ($urandom_range(9) != 0);
-    word_parity[n] = window_parity;
+    word_parity[n] = offset_parity;
   endtask
 
   // Model of the interface: r = sat16(16 o - floor(y / 256))
@@ -227,8 +227,8 @@ module tb_oeq_lms;
         longint s_q;
 
         j = 4 + h - int'(word_parity[n]) - k;
-        x_i = longint'($signed(word_window[n][24*j +: 12]));
-        x_q = longint'($signed(word_window[n][24*j+12 +: 12]));
+        x_i = longint'($signed(word_samples[n][24*j +: 12]));
+        x_q = longint'($signed(word_samples[n][24*j+12 +: 12]));
         s_i = r[32*h+15] ? -1 : 1;
         s_q = r[32*h+31] ? -1 : 1;
         gradient_i += s_i * x_i + s_q * x_q;
@@ -246,7 +246,11 @@ module tb_oeq_lms;
 
     n = edge_count + 1;
     make_word(n);
-    window = word_window[n];
+
+    // Window sample m = x(2a - 3 - p + m)
+    for (int m = 0; m < 5; m++) begin
+      window[24*m +: 24] = word_samples[n][24*(m + 1 - int'(word_parity[n])) +: 24];
+    end
     n = edge_count - 1;
     if (n >= 0) begin
       obs_aligned = word_obs[n];
@@ -505,7 +509,7 @@ module tb_oeq_lms;
     cmd_op = '0;
     cmd_slot = '0;
     cmd_wdata = '0;
-    window_parity = 1'b0;
+    offset_parity = 1'b0;
     slip = 1'b0;
     obs_aligned = '0;
     obs_aligned_valid = 1'b0;
@@ -561,7 +565,7 @@ module tb_oeq_lms;
 
     // Switch to channel 5 at an odd offset in narrow mode, and check the saved set
     cfg_channel = 3'd5;
-    window_parity = 1'b1;
+    offset_parity = 1'b1;
     cfg_settle = 8'd3;
     wait_state(START, 10);
     wait_state(ADAPT, 200);

@@ -2,7 +2,7 @@
 # Observation alignment unit test, with the reference tap, at several core phases and both rates
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
-out=build/unit/oeq_obs_align
+out=${BUILD_DIR:-build/unit/oeq_obs_align}
 mkdir -p "$out"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_oeq_obs_align \
   -Mdir "$out/obj" -o sim \

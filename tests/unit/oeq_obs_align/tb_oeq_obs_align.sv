@@ -28,8 +28,7 @@ module tb_oeq_obs_align;
   logic [6:0]   ref_rd_addr;
   logic [63:0]  ref_rd_word;
   logic [6:0]   ref_wp_core;
-  logic [143:0] window;
-  logic         window_parity;
+  logic [119:0] window;
   logic [47:0]  obs_aligned;
   logic         obs_aligned_valid;
   logic [6:0]   word_base;
@@ -65,7 +64,6 @@ module tb_oeq_obs_align;
     .ref_rd_word       (ref_rd_word),
     .ref_wp_core       (ref_wp_core),
     .window            (window),
-    .window_parity     (window_parity),
     .obs_aligned       (obs_aligned),
     .obs_aligned_valid (obs_aligned_valid),
     .word_base         (word_base),
@@ -118,8 +116,7 @@ module tb_oeq_obs_align;
   // Core edges, with the tx words complete in every buffer at each edge
   int           core_edge = 0;
   int           complete [DEPTH];
-  logic [143:0] seen_window [DEPTH];
-  logic         seen_parity [DEPTH];
+  logic [119:0] seen_window [DEPTH];
   logic [47:0]  obs_word [DEPTH];
   logic         obs_word_valid [DEPTH];
 
@@ -160,11 +157,11 @@ module tb_oeq_obs_align;
   always @(posedge clk_core) begin
     int n;
     int a;
-    logic [143:0] expected;
+    logic [47:0]  words [3];
+    logic [119:0] expected;
     core_edge++;
     complete[core_edge] = tx_edge - 2;
     seen_window[core_edge] = window;
-    seen_parity[core_edge] = window_parity;
 
     // Word n is in the alignment register, its window was seen at edge n
     n = core_edge - 2;
@@ -182,9 +179,17 @@ module tb_oeq_obs_align;
         $display("ERROR: word %0d: word_base %0d, expected %0d", n, word_base, 7'(base_value + n - base_word));
       end
       a = int'(word_base) - (offset_now >> 1);
-      expected = {expected_word(a & 127, n - 3, channel_now), expected_word((a - 1) & 127, n - 4, channel_now),
-                  expected_word((a - 2) & 127, n - 5, channel_now)};
-      if (seen_window[n] !== expected || seen_parity[n] !== 1'(offset_now)) begin
+      for (int back = 0; back < 3; back++) begin
+        words[back] = expected_word((a - back) & 127, n - 3 - back, channel_now);
+      end
+
+      // Sample m is x(2a - 3 - p + m), sample s of a word being x(2 * address + s)
+      for (int m = 0; m < 5; m++) begin
+        int sample;
+        sample = 2 * a - 3 - (offset_now & 1) + m;
+        expected[24*m +: 24] = words[a - (sample >>> 1)][24*(sample & 1) +: 24];
+      end
+      if (seen_window[n] !== expected) begin
         errors++;
         $display("ERROR: word %0d offset %0d channel %0d: window %h, expected %h", n, offset_now, channel_now,
                  seen_window[n], expected);
