@@ -2,10 +2,14 @@
 
 # Cells and pins by their RTL path. Synthesis joins the levels that it flattens with '.' and keeps
 # '/' above the modules that it keeps, so each separator in the path matches either.
-proc rtl_cells { path } {
-  set cells [get_cells -quiet [string map { / ? } $path]]
+# A register can also go by its output net's name, so a path may list several names.
+proc rtl_cells { paths } {
+  set cells {}
+  foreach path $paths {
+    lappend cells {*}[get_cells -quiet [string map { / ? } $path]]
+  }
   if { [llength $cells] == 0 } {
-    error "no cell matches $path"
+    error "no cell matches $paths"
   }
   return $cells
 }

@@ -108,19 +108,18 @@ set_max_delay -ignore_clock_latency $fab_period -from [get_clocks core] -to $ack
 # No hold check between unrelated clocks
 set_false_path -hold -from [get_clocks core] -to $acknowledge_sync
 
-# core to fab: the response FIFO's Gray write pointer
-set write_gray [rtl_cells u_capture/u_fifo/write_gray*]
+# core to fab: the response FIFO's Gray write pointer. Synthesis merges the Gray MSB with the binary
+# pointer's, so the bound starts at the clock and ends at the synchronizer.
 set write_sync [rtl_pins u_capture/u_fifo/u_sync_wptr/stage1*/D]
-set_max_delay -ignore_clock_latency [expr { min($core_period, $fab_period) }] -from $write_gray -to $write_sync
+set_max_delay -ignore_clock_latency [expr { min($core_period, $fab_period) }] -from [get_clocks core] -to $write_sync
 # No hold check between unrelated clocks
-set_false_path -hold -from $write_gray -to $write_sync
+set_false_path -hold -from [get_clocks core] -to $write_sync
 
-# fab to core: the response FIFO's Gray read pointer
-set read_gray [rtl_cells u_capture/u_fifo/read_gray*]
+# fab to core: the response FIFO's Gray read pointer, bounded the same way
 set read_sync [rtl_pins u_capture/u_fifo/u_sync_rptr/stage1*/D]
-set_max_delay -ignore_clock_latency [expr { min($core_period, $fab_period) }] -from $read_gray -to $read_sync
+set_max_delay -ignore_clock_latency [expr { min($core_period, $fab_period) }] -from [get_clocks fab] -to $read_sync
 # No hold check between unrelated clocks
-set_false_path -hold -from $read_gray -to $read_sync
+set_false_path -hold -from [get_clocks fab] -to $read_sync
 
 # core to fab: FIFO words, read only once the synchronized write pointer shows them
 set fifo_storage [rtl_cells u_capture/u_fifo/storage*]
@@ -174,7 +173,7 @@ set_max_delay -ignore_clock_latency $core_period -from $restart -to $core_reset_
 set_false_path -hold -from $restart -to $core_reset_sync
 
 # obs_a to core: the rate select, static while the core runs because it moves only under the restart
-set rate_select [rtl_cells u_rate_ctrl/rate_select*]
+set rate_select [rtl_cells { u_rate_ctrl/rate_select* u_rate_ctrl/core_rate* }]
 set_max_delay -ignore_clock_latency $core_period -from $rate_select -to [get_clocks core]
 # No hold check between unrelated clocks
 set_false_path -hold -from $rate_select -to [get_clocks core]

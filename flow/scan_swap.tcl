@@ -4,6 +4,9 @@
 
 set db [ord::get_db]
 set scan_enable_net [[[block] findBTerm scan_en] getNet]
+if { $scan_enable_net eq "NULL" } {
+  error "scan_en has no net"
+}
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 set tie_inst [odb::dbInst_create [block] $tie_master scan_si_tie]
 set tie_net [odb::dbNet_create [block] scan_si_tie_low]

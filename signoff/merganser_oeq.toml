@@ -103,9 +103,9 @@ reason = "Acknowledge toggle from core to fab"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_capture*u_fifo*write_gray*", "u_capture*u_fifo*read_gray*"]
+from = ["u_capture*u_fifo*write_gray*", "u_capture*u_fifo*read_gray*", "u_capture*u_fifo*write_pointer*", "u_capture*u_fifo*read_pointer*"]
 stages = 3
-reason = "Gray pointers of the core-to-fab response FIFO"
+reason = "Gray pointers of the core-to-fab response FIFO; synthesis merges each Gray MSB with the binary pointer MSB"
 
 [[crossing]]
 scheme = "qualified"
@@ -133,17 +133,17 @@ reason = "New rate, held by the core while the switch request is high and taken 
 scheme = "synchroniser"
 from = ["u_rate_ctrl*u_core_mux*u_en_sync_b2"]
 stages = 2
-gated_by = ["u_rate_ctrl*rate_select*"]
+gated_by = ["u_rate_ctrl*core_rate*"]
 reason = "Clock mux handshake: the obs_b enable into the obs_a request (two flops) and into the sequencer (three)"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_rate_ctrl*u_core_mux*u_en_sync_a2"]
 stages = 2
-gated_by = ["u_rate_ctrl*rate_select*"]
+gated_by = ["u_rate_ctrl*core_rate*"]
 reason = "Clock mux handshake: the obs_a enable, gated by the mux select, into the obs_b request"
 
 [[crossing]]
 scheme = "static"
-from = ["u_rate_ctrl*rate_select*"]
+from = ["u_rate_ctrl*core_rate*"]
 reason = "Rate select into core, which moves only while the restart holds the core domain in reset"

@@ -1,0 +1,7 @@
+# Merganser-OEQ
+
+.PHONY: all
+all: place
+
+# Implementation flow
+include flow/flow.mk
