@@ -229,7 +229,7 @@ For channel c at offset D samples (the ``OFFSET`` register of the current rate) 
 
    y(2n + h) = \sum_{k=0}^{T-1} w_k \, x(2a(n) + h - p - k)
 
-where T is the number of taps (``TAPS``, 3 in this build), ``w_k`` is the complex coefficient of tap k and the product is the full complex product. D must lie between 4 and 240. An offset outside that range reads words that are not yet written or already overwritten, and the output is undefined but the block keeps running.
+where T is the number of taps (``TAPS``, 2 in this build), ``w_k`` is the complex coefficient of tap k and the product is the full complex product. D must lie between 4 and 240. An offset outside that range reads words that are not yet written or already overwritten, and the output is undefined but the block keeps running.
 
 Residual
 ~~~~~~~~

@@ -29,7 +29,7 @@ Units and data flow
    * - Two-phase complex FIR
      - ``oeq_fir``
      - ``core``
-     - ``TAPS`` taps per phase (3 in this build), Booth multipliers, carry-save trees
+     - ``TAPS`` taps per phase (2 in this build, chosen from the first synthesis), Booth multipliers, carry-save trees
    * - LMS engine
      - ``oeq_lms``
      - ``core``
@@ -367,7 +367,7 @@ Base pointer
 
 The A0 register ``a0_ptr`` holds bp(n+4) at edge n and advances every core cycle. A snap sets it to ``ref_wp_core`` minus 1, and A0 then issues the address bp(n) - (D >> 1) for word n. There is one snap after every core reset and after every re-arm, and none at a channel switch. Channel offsets are applied to that one base.
 
-The reason is that ``tx`` and ``core`` have no fixed phase. The same write pointer can be sampled one word apart at two snaps, and one word is two samples, which is most of the span of a three-tap filter. If a channel switch re-snapped, a channel could come back one word off against the coefficients saved for it. With one base, switching away and back gives exactly the old alignment.
+The reason is that ``tx`` and ``core`` have no fixed phase. The same write pointer can be sampled one word apart at two snaps, and one word is two samples, which is the whole span of the two-tap filter of this build. If a channel switch re-snapped, a channel could come back one word off against the coefficients saved for it. With one base, switching away and back gives exactly the old alignment.
 
 The ``SNAP`` register reports the base of the first residual presented after the last snap (``snap_base``), so that a host or a testbench can relate residual words to buffer addresses.
 

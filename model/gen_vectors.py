@@ -16,8 +16,8 @@ ROOT = Path(__file__).resolve().parent.parent
 
 # Path taps in units of 2^-14, indexed like the filter taps
 SETS = {
-    "model": dict(taps=3, parity=1, step=4, gain=(8384, 5736),
-                  ripple={0: (983, -492), 2: (-655, 819)}),
+    "model": dict(taps=2, parity=1, step=4, gain=(8384, 5736),
+                  ripple={0: (983, -492)}),
     "model_taps4": dict(taps=4, parity=0, step=3, gain=(5963, -11672),
                         ripple={0: (-737, 410), 2: (573, 655)}),
 }

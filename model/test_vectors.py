@@ -7,7 +7,7 @@ import oeq_model as model
 from oeq_model import CONTROL, OFFSET_BASE, STEP
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
-SETS = [("model", 3, 1), ("model_taps4", 4, 0)]
+SETS = [("model", 2, 1), ("model_taps4", 4, 0)]
 
 
 def read_hex(path):

@@ -1,7 +1,7 @@
 // Merganser-OEQ observation-path adaptive equalizer, top level
 
 module merganser_oeq #(
-  parameter int TAPS = 3
+  parameter int TAPS = 2
 ) (
   input  logic         clk_obs_a,
   input  logic         clk_obs_b,
