@@ -5,3 +5,6 @@ all: place
 
 # Implementation flow
 include flow/flow.mk
+
+# Verification
+include verify.mk

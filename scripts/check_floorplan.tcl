@@ -6,9 +6,28 @@ set synth_file [expr { [info exists ::env(CHECK_SYNTH_DB)] ? $::env(CHECK_SYNTH_
 set limits_file signoff/merganser_oeq.limits.toml
 set failures 0
 
+# Open items of this script stand in signoff/pending as check_floorplan.NAME. Such an item is reported
+# and not counted, and a listed item that passes fails, so that the row is removed.
+set open_items {}
+if { [file exists signoff/pending] } {
+  set pending [open signoff/pending]
+  foreach line [split [read $pending] "\n"] {
+    if { [regexp {^check_floorplan\.(\S+)} $line -> item] } {
+      lappend open_items $item
+    }
+  }
+  close $pending
+}
+
 proc result { ok name detail } {
-  if { $ok } {
+  set listed [expr { $name in $::open_items }]
+  if { $ok && !$listed } {
     puts "PASS $name: $detail"
+  } elseif { $ok } {
+    puts "FAIL $name: passes but is still listed in signoff/pending: $detail"
+    incr ::failures
+  } elseif { $listed } {
+    puts "OPEN $name: $detail"
   } else {
     puts "FAIL $name: $detail"
     incr ::failures

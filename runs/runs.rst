@@ -1,0 +1,63 @@
+Runs
+====
+
+Every run of the flow that decided something, newest last. Timing is at the slow corner (SS, 0.63 V, 100 C) in wide mode with the flow's SDC (904.2 ps, 27.2 ps setup uncertainty, 5% OCV, 10% on the macros' typical views, scan flops in place, ``scan_en`` free) and ideal clocks, because no clock tree is built yet. Hold is at the fast corner. Figures resting on the fakeram views are estimates, since those views are typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Utilization
+     - Record
+   * - r01
+     - ``4d3f34f``
+     - unplaced STA of ``oeq_fir``
+     - -151 (F1)
+     -
+     -
+     -
+     -
+     - 1,974 (FIR)
+     -
+     - `r01_fir_parity.rst`
+   * - r02
+     - ``ec5dc50``
+     - synthesis, TAPS 2 and 3
+     -
+     -
+     -
+     -
+     -
+     - 6,529 and 7,807
+     -
+     - `r02_taps.rst`
+   * - r03
+     - ``4d3f34f``
+     - placement, TAPS 3
+     - -150.8
+     - -287.6
+     - -15.3
+     - not run
+     - not run
+     - 7,936
+     - 55.4%
+     - `r03_place_taps3.rst`
+   * - r04
+     - ``05b5a81``
+     - placement, TAPS 2
+     - +64.7
+     - 0
+     - -15.0
+     - not run
+     - not run
+     - 15,342 with macros
+     - 54.9%
+     - `r04_place_taps2.rst`

@@ -1,0 +1,30 @@
+# Verification targets: model, unit tests, the bench through signoff, our own simulations
+
+SIGNOFF_CONFIG = signoff/merganser_oeq.toml
+CI_DIR = build/ci
+
+.PHONY: model-test vectors unit-test bench-check taps4 early ci
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
+
+vectors:
+	python3 model/gen_vectors.py
+
+unit-test:
+	bash scripts/run_unit_tests.sh
+
+bench-check:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+taps4:
+	bash tests/taps4/run.sh
+
+early: global-place
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_1_global_place.odb --out build/signoff/early
+
+check-floorplan-early: global-place
+	CHECK_DB=build/flow/3_1_global_place.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+ci:
+	bash scripts/run_steps.sh $(CI_DIR) model-test unit-test bench-check taps4 ci-flow check-floorplan-early early

@@ -1,0 +1,50 @@
+# Merganser-OEQ
+
+Merganser-OEQ is the observation-path adaptive equalizer of an eight-transmit wideband radio transceiver. It taps the 512-bit transmit bus, keeps the last 256 samples of every channel in its own reference buffer, and runs a two-phase complex sign-error LMS FIR on the selected channel's reference against the observation stream, two complex samples per core cycle. Residuals leave on the north edge every cycle, and configuration and captures travel as packets on the fabric link. The block is one flat level, `merganser_oeq`, in ASAP7 at 1105.92 MHz (SS, 0.63 V, 100 C) with 17 SRAM macros.
+
+![Placement, run r04](runs/r04_place.png)
+
+The design is placed but not yet routed or signed off. Every figure below comes from run r04 at commit `05b5a81` unless the row says otherwise.
+
+| Target (the specification's) | Measured | Where |
+|---|---|---|
+| Clock 1105.92 MHz (904.2 ps) at SS in wide mode | placed WNS +64.7 ps, TNS 0, ideal clocks | r04, `runs/r04_place_taps2.rst` |
+| Hold, 8 ps uncertainty, closes at FF | -15.0 ps before the clock tree (macro write data) | r04 |
+| About 48,000 cells | 53,153 synthesized, 48,574 without buffers and ties, TAPS 2 | r02 |
+| Utilization 52%, outline 1.6:1 | 51.75% synthesized, 54.9% placed; die 214.272 x 133.920 um | r04 |
+| SLVT at most 28% of cells | 0% (99.4% LVT, 0.6% RVT) | r04 |
+| Two complex samples per core cycle | not measured yet (the bench's workload run) | |
+| Skew 80 ps, insertion 380 ps core, 350 ps tx | no clock tree yet | |
+| Signals to M7, M8 and M9 power | flow setting M7, supply pins on M9 | `scripts/check_floorplan.tcl` |
+| Static IR drop 3% per rail | 2.49% VDD, 1.96% VSS, estimated (typical corner, activity 0.2, no clock tree) | flow `make flow-ir` at TAPS 3, before r04 |
+| Adaptation loop at most 9 cycles | 6 cycles by construction | `doc/plan.rst` |
+| Observation to residual at most 8 cycles | 4 cycles by construction | `doc/plan.rst` |
+
+## Build and test
+
+The test command, which `.ci/run` calls after `scripts/install_deps.sh`, is
+
+    make ci
+
+It runs the reference model's tests, the unit tests, the testbench through the sign-off command (`signoff run signoff/merganser_oeq.toml --only lock,design,bench`), the TAPS 4 simulation, the flow through global placement with its checks, the floorplan and scan check, and `signoff run --early` on the placed database. It ends with a line `steps: N passed, M failed`.
+
+Other targets: `make synth`, `make floorplan`, `make place` (each stage reruns only when the content of its inputs changes, with databases in `build/flow/`), `make model-test`, `make unit-test`, `make bench-check`, `make check-floorplan`, `make flow-ir`. `build/` may be a link to a cache folder; nothing in it is committed.
+
+## Tools
+
+The flow and checks use what the machine image provides: OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform and the fakeram and fakeregfile macros, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3 with pytest (installed by `scripts/install_deps.sh` where missing), and the sign-off command `signoff`, which is the project's sign-off. Only SIGNOFF PASS counts as signed off.
+
+## Documents
+
+- `doc/plan.rst`: the specification, with the floorplan, clocking, budgets and derivations.
+- `doc/interface.rst`: ports, formats, packets, registers, captures, contention outcomes and resets, enough to verify from.
+- `doc/design_review.rst`: faults found in the plan, with their fixes and covering tests.
+- `doc/integration.rst`: notes for chip integration.
+- `runs/runs.rst`: the run table, with a record of each run that decided something.
+
+## Open
+
+- The testbench is being brought up against the RTL. Mutants and coverage are not in CI yet.
+- Clock trees, scan stitching, routing, GDS and the full sign-off run are not done, so nothing is signed off. The scan chains stand in `signoff/pending`.
+- Hold at the macros' write pins (-15 ps before the tree) is left to the clock tree.
+- The power and IR figures are estimates from the placed netlist without a workload.
