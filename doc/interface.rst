@@ -206,7 +206,7 @@ Transmit path
 
 ``tx_out_data`` and ``tx_out_valid`` are ``tx_in_data`` and ``tx_in_valid`` delayed by exactly two ``clk_tx`` cycles. A word sampled at edge k passes two registers and is driven after edge k+1, so the next block samples it at edge k+2. While the tx domain is in reset both outputs are 0.
 
-Every ``clk_tx`` cycle out of reset writes one word into each channel's reference buffer, whether or not ``tx_in_valid`` is set. A word sampled without valid is stored as zero. The buffers hold 128 words, so the last 256 samples of every channel. Addressing is fixed by the reset: the word sampled at the k-th rising edge of ``clk_tx`` after ``rst_tx_n`` rises (k of 4 or more, with the rise at least 100 ps away from an edge) is stored at address (k - 3) mod 128 in every channel's buffer. Channels 0 to 3 are written from the first pipeline stage and channels 4 to 7 from the second, one cycle later, so a word lands at the same address in every buffer.
+Every ``clk_tx`` cycle out of reset writes one word into each channel's reference buffer, whether or not ``tx_in_valid`` is set. A word sampled without valid is stored as zero. The buffers hold 128 words, so the last 256 samples of every channel. Addressing is fixed by the reset: the word sampled at the k-th rising edge of ``clk_tx`` after ``rst_tx_n`` rises (k of 4 or more, with the rise at least 100 ps away from an edge) is stored at address (k - 3) mod 128 in every channel's buffer. Nothing is written while the tx domain is in reset, and the first edge out of reset writes zero at address 0. Channels 0 to 3 are written from the first pipeline stage and channels 4 to 7 from the second, one cycle later, so a word lands at the same address in every buffer.
 
 Core stream
 -----------

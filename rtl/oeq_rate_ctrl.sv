@@ -43,15 +43,16 @@ module oeq_rate_ctrl (
   );
 
   // Both gates open at once would merge the two clocks. The enables have no reset, so this holds
-  // once they have settled during rst_obs_n.
+  // once they have settled during rst_obs_n. The pin is checked too, because from a random start
+  // rst_a is only valid after its first clock edge.
   always @(posedge clk_obs_a) begin
-    if (!rst_a) begin
+    if (rst_obs_n && !rst_a) begin
       assert (!(enable_a && enable_b));
     end
   end
 
   always @(posedge clk_obs_b) begin
-    if (!rst_a) begin
+    if (rst_obs_n && !rst_a) begin
       assert (!(enable_a && enable_b));
     end
   end

@@ -147,3 +147,9 @@ reason = "Clock mux handshake: the obs_a enable, gated by the mux select, into t
 scheme = "static"
 from = ["u_rate_ctrl*core_rate*"]
 reason = "Rate select into core, which moves only while the restart holds the core domain in reset"
+
+# Power from the workload's steady state
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
