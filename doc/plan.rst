@@ -503,16 +503,18 @@ Outline
 
    * - Item
      - Value
-   * - Standard cells after repair (estimate)
-     - about 7,000 um2
+   * - Standard cells after synthesis at ``TAPS`` 2 (run r02)
+     - 6,529 um2
    * - Macros (8 x 8.36 x 33.6, 8 x 16.72 x 42.0, 6.08 x 11.2 um)
      - 7,933 um2
    * - Core at 52% utilization
-     - about 28,700 um2
-   * - Outline at 1.6 to 1, long along the bus
-     - about 215 x 135 um
+     - 27,811 um2
+   * - Core at 1.6 to 1, rounded to whole rows and sites
+     - 212.112 x 131.76 um (51.75%)
+   * - Die, with a 1.08 um margin
+     - 214.272 x 133.92 um
 
-The real outline is set from the first synthesis, with the cell area measured there, and joins the limits at RTL freeze. The capture band sets a floor on the width (see below), so a smaller synthesis result keeps about 208 um of width and runs below 52%.
+The outline is derived from the synthesized cell area (``make outline``), and placement, taps, ties and port buffers then bring the placed utilization to 54.9% (run r04). The capture band sets a floor of about 208 um on the core width (see below), which this outline clears by 4 um.
 
 Pins
 ~~~~
@@ -613,7 +615,7 @@ In shift all three trees run from ``clk_scan``. The core tree then lacks the rat
 Scan
 ----
 
-Each flop is a scan flop (``SDFH``) except the reset synchronizers, the rate mux's enable synchronizers and the converter-side flops of the rate control (rate select, sequencer and their synchronizers). Those run on ``obs_a`` or ``obs_b``, which have no test mux, and so have no clock in shift. There are 16 chains on ``scan_in`` and ``scan_out``, and each chain stays inside one tree. With about 4,400 scan flops a chain is about 275 flops long. The chains are stitched after placement, and ``scan_out`` is driven low until then.
+Each flop is a scan flop (``SDFH``) except the reset synchronizers, the rate mux's enable synchronizers and the converter-side flops of the rate control (rate select, sequencer and their synchronizers). Those run on ``obs_a`` or ``obs_b``, which have no test mux, and so have no clock in shift. There are 16 chains on ``scan_in`` and ``scan_out``, and each chain stays inside one tree. With 5,140 scan flops (run r04) a chain holds about 320 flops. The chains are stitched after placement, and ``scan_out`` is driven low until then.
 
 Power
 -----
@@ -669,7 +671,7 @@ Flops and clock buffers are LVT. An SLVT flop's shorter clock-to-output would co
    * - Item
      - Plan
    * - Standard cells
-     - about 48,000, of which about 29,000 in the FIR
+     - 53,153 after synthesis, 27,043 in the FIR (``TAPS`` 2)
    * - SLVT share
      - at most 28%
    * - Macros
@@ -677,14 +679,13 @@ Flops and clock buffers are LVT. An SLVT flop's shorter clock-to-output would co
    * - Utilization
      - 52%
    * - Outline
-     - about 215 x 135 um, 1.6 to 1
+     - die 214.272 x 133.92 um, 1.6 to 1
    * - Signal layers
      - M2 to M7
    * - Scan
-     - 16 chains, about 275 flops each
+     - 16 chains, about 320 flops each
 
-Open items
-----------
+Sizes chosen from the first synthesis
+-------------------------------------
 
-- The outline is derived from the first synthesis of the full RTL and then joins the limits.
-- ``TAPS`` is chosen between 2 and 4 from that cell count. Each tap costs about a third of the FIR, roughly 9,700 cells, so 2 taps give about 38,000 cells and 4 about 58,000. At 2 taps the outline is held at the 208 um width floor of the capture band.
+``TAPS`` may lie between 2 and 4, and is set to the count that comes nearest the 48,000-cell estimate. The first synthesis gave 63,839 cells at 3 taps (58,695 without buffers and ties) and 53,153 at 2 taps (48,574), so this build has 2 taps per phase (run r02). The FIR keeps a fixed part of about 10,000 cells (window, Booth registers, final adders and output registers), so one tap costs about 8,500 cells. The outline above follows from the 2-tap area.
