@@ -245,7 +245,13 @@ module oeq_packet_decoder (
           image_loaded <= 1'b1;
         end
         8'b0001_0???: begin
-          image_offset[16*request_address[2:0] +: 16] <= request_data[15:0];
+          // One decode per channel: a variable part-select on the left is read back wrongly
+          // by Verilator from the netlist that Yosys writes, which the mutant runs use.
+          for (int channel = 0; channel < 8; channel++) begin
+            if (request_address[2:0] == 3'(channel)) begin
+              image_offset[16*channel +: 16] <= request_data[15:0];
+            end
+          end
           image_loaded <= 1'b1;
         end
         default: begin
