@@ -8,3 +8,6 @@ include flow/flow.mk
 
 # Verification
 include verify.mk
+
+# Sign-off
+include signoff.mk

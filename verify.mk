@@ -27,4 +27,4 @@ check-floorplan-early: global-place
 	CHECK_DB=build/flow/3_1_global_place.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
 ci:
-	bash scripts/run_steps.sh $(CI_DIR) model-test unit-test bench-check taps4 ci-flow check-floorplan-early early
+	bash scripts/run_steps.sh $(CI_DIR) model-test unit-test bench-check taps4 own-xprop own-rate-switch ci-flow check-floorplan-early early

@@ -1,0 +1,50 @@
+# Sign-off: the flow from a clean checkout to GDS, the signoff command and our own checks
+
+SIGNOFF_CONFIG ?= signoff/merganser_oeq.toml
+FLOW_DIR ?= build/flow
+OWN_DIR = build/own
+OWN_RUN = openroad -no_init -no_splash -exit -threads 4
+FINAL_DB = $(FLOW_DIR)/6_final.odb
+FINAL_NETLIST = $(FLOW_DIR)/6_final.v
+
+.PHONY: signoff own-checks own-sims own-clock own-slvt own-scan own-xprop own-rate-switch
+
+# A clean rebuild: the flow's outputs go first, and final is followed by gds because sign-off reads
+# the GDS. Every check runs even when an earlier one fails, so one run lists all the next work.
+signoff:
+	rm -rf $(FLOW_DIR) build/signoff/full $(OWN_DIR)
+	$(MAKE) --no-print-directory final gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory -k own-checks own-sims || status=1; \
+	exit $$status
+
+# Checks on the final database and netlist
+own-checks: own-clock own-slvt own-scan
+
+own-clock:
+	@mkdir -p $(OWN_DIR)/clock
+	@rm -f $(OWN_DIR)/clock/*.tsv
+	@for mode in wide narrow shift; do \
+	  CLOCK_MODE=$$mode CLOCK_DB=$(FINAL_DB) CLOCK_OUT=$(OWN_DIR)/clock $(OWN_RUN) scripts/clock_tree.tcl > $(OWN_DIR)/clock/$$mode.log 2>&1 || \
+	    echo "clock tree: the $$mode session failed, see $(OWN_DIR)/clock/$$mode.log"; \
+	done
+	@CLOCK_OUT=$(OWN_DIR)/clock tclsh scripts/clock_tree_check.tcl > $(OWN_DIR)/clock/check.log; status=$$?; \
+	  cat $(OWN_DIR)/clock/check.log; exit $$status
+
+own-slvt:
+	@mkdir -p $(OWN_DIR)
+	@VT_DB=$(FINAL_DB) $(OWN_RUN) scripts/vt_share.tcl > $(OWN_DIR)/vt_share.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|OPEN)|failed$$|Error' $(OWN_DIR)/vt_share.log; exit $$status
+
+own-scan:
+	NETLIST=$(FINAL_NETLIST) bash tests/scan/run.sh
+
+# Simulations of the RTL
+own-sims: own-xprop own-rate-switch
+
+own-xprop:
+	bash tests/xprop/run.sh
+
+own-rate-switch:
+	bash tests/rate_switch/run.sh

@@ -1,0 +1,20 @@
+// Model of the kit's integrated clock gate, which Yosys cannot build from the Liberty view
+
+module ICG_MASTER (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  reg enable_latch;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
