@@ -15,7 +15,7 @@ unit-test:
 	bash scripts/run_unit_tests.sh
 
 bench-check:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 taps4:
 	bash tests/taps4/run.sh
