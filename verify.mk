@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG = signoff/merganser_oeq.toml
 CI_DIR = build/ci
 
-.PHONY: model-test vectors unit-test bench-check taps4 early ci
+.PHONY: model-test vectors unit-test bench-check taps4 early check-placed ci
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -20,11 +20,12 @@ bench-check:
 taps4:
 	bash tests/taps4/run.sh
 
-early: global-place
-	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_1_global_place.odb --out build/signoff/early
+# Keep-outs hold only after legalization, so these checks read the detailed placement
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_place.odb --out build/signoff/early
 
-check-floorplan-early: global-place
-	CHECK_DB=build/flow/3_1_global_place.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl
+check-placed: place
+	$(OPENROAD_RUN) scripts/check_floorplan.tcl
 
 ci:
-	bash scripts/run_steps.sh $(CI_DIR) model-test unit-test bench-check taps4 own-xprop own-rate-switch ci-flow check-floorplan-early early
+	bash scripts/run_steps.sh $(CI_DIR) model-test unit-test bench-check taps4 own-xprop own-rate-switch ci-flow check-placed early
