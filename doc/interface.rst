@@ -509,4 +509,4 @@ Each reset asserts asynchronously and is released through a synchronizer in each
 
 After a reset ends, the first request may be offered at once. It is taken when ``fab_in_ready`` rises.
 
-The link crossing sees a core reset only through its synchronizers, so ``fab_in_ready`` falls about four fab and four core cycles (about 13 ns) after ``rst_obs_n`` falls, and a request taken in that window gets no response. A request whose first word was taken before a core restart is kept on the fabric side and carried out after the image has been sent again, since the host cannot see the restart. ``rst_fab_n`` drops such a request. ``fab_out_data`` keeps its last word while ``fab_out_valid`` is 0.
+The link crossing sees a core reset only through its synchronizers, so ``fab_in_ready`` falls about four fab and four core cycles (about 13 ns) after ``rst_obs_n`` falls, and a request taken in that window gets no response. A request whose first word was taken before a core restart is kept on the fabric side and carried out after the image has been sent again, since the host cannot see the restart. ``rst_fab_n`` drops such a request. ``fab_out_data`` keeps the last word taken while ``fab_out_valid`` is 0, until a reset of the link crossing (any of the three resets, or the restart of a rate switch) clears it to 0.

@@ -910,6 +910,8 @@
   bit last_word_prev = 1'b0;
   bit out_wait_prev = 1'b0;
   logic [63:0] out_data_prev = '0;
+  bit out_held_known = 1'b0;
+  logic [63:0] out_held = '0;
   int fab_edge = 0;
 
   // Configuration image as the host wrote it, and as the core last received it
@@ -1135,6 +1137,7 @@
     foreach (send_q[i]) send_q[i].voided = 1'b1;
     if (offer != null) offer.voided = 1'b1;
     if (receiving != null) receiving.voided = 1'b1;
+    out_held_known = 1'b0;
     wait_q.delete();
     send_q.delete();
     offer = null;
@@ -1159,6 +1162,10 @@
         if (last_word_prev && fab_in_ready !== 1'b0) fail("fab_in_ready did not fall after the last request word");
         if (out_wait_prev && (fab_out_valid !== 1'b1 || fab_out_data !== out_data_prev)) begin
           fail("response word changed or was withdrawn before it was taken");
+        end
+        // A reset of the link crossing, the restart of a rate switch included, may clear it to 0
+        if (out_held_known && fab_out_valid === 1'b0 && fab_out_data !== out_held && fab_out_data !== '0) begin
+          fail($sformatf("fab_out_data is %h while idle, neither the last word taken, %h, nor 0", fab_out_data, out_held));
         end
       end
     end
@@ -1200,6 +1207,12 @@
           receiving = null;
         end
       end
+    end
+    if (out_taken) begin
+      out_held = fab_out_data;
+      out_held_known = 1'b1;
+    end else if (fab_out_valid === 1'b0 && fab_out_data === '0) begin
+      out_held = '0;
     end
     out_wait_prev = fab_out_valid === 1'b1 && !fab_out_ready;
     out_data_prev = fab_out_data;

@@ -350,30 +350,38 @@
     check_capture();
   endtask
 
-  // Slip from a stopped transmit clock and from a transmit reset
+  // Slip from a stopped transmit clock on every channel and from a transmit reset
   task automatic test_slip();
     int channel;
     obs_valid_pct = 94;
     channel = rand_range(0, 7);
     configure_offsets();
-    set_offset(channel, 2 * rand_range(25, 45) + rand_range(0, 1), 61);
+    for (int c = 0; c < 8; c++) set_offset(c, 2 * rand_range(25, 45) + rand_range(0, 1), 61);
     reg_write(REG_STEP, random_steps());
     switch_channel(1'b1, channel, 1'b1);
     sync_snap();
     wait_words(300);
 
-    // Stopped clock: frozen engine, residuals go on
-    begin_disturbance();
-    tx_stop = 1'b1;
-    expect_frozen(channel);
-    wait_words(150);
-    tx_phase_ps = pick_tx_phase(half_tx_ps);
-    tx_stop = 1'b0;
-    wait_words(30);
-    expect_status(4, 1, 0, 0, channel);
-    rearm();
-    sync_snap();
-    wait_words(300);
+    // Stopped clock: frozen engine, residuals go on. Each stop outlasts the offset, so the
+    // channel's buffer is read where the last sampled word is still waiting for a clock edge.
+    for (int i = 0; i < 8; i++) begin
+      if (i > 0) begin
+        channel = (channel + 1) % 8;
+        switch_channel(1'b1, channel, 1'b1);
+        wait_words(60);
+      end
+      begin_disturbance();
+      tx_stop = 1'b1;
+      expect_frozen(channel);
+      wait_words(150);
+      tx_phase_ps = pick_tx_phase(half_tx_ps);
+      tx_stop = 1'b0;
+      wait_words(30);
+      expect_status(4, 1, 0, 0, channel);
+      rearm();
+      sync_snap();
+      wait_words((i == 7) ? 300 : 60);
+    end
     expect_status(3, 0, 0, 0, channel);
 
     // Transmit reset during adaptation
@@ -429,6 +437,13 @@
     reset_in_transfer(1'b0, 1'b0, 1'b1, r);
     reg_read(REG_CONTROL, value);
     expect_status(3, 0, 0, 0, channel);
+    wait_words(200);
+
+    // A re-arm with the image not loaded restarts the channel on the offsets that the core holds
+    pulse_reset(1'b0, 1'b1, 1'b0, 3000);
+    expect_frozen(channel);
+    rearm();
+    sync_snap();
     wait_words(200);
     set_control(1'b1, channel, 1'b1);
     set_offset(channel, wide_offset[channel], narrow_offset[channel]);
