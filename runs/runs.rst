@@ -61,3 +61,14 @@ Every run of the flow that decided something, newest last. Timing is at the slow
      - 15,342 with macros
      - 54.9%
      - `r04_place_taps2.rst`
+   * - r05
+     - see record
+     - bench, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r05_mutants.rst`
