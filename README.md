@@ -13,7 +13,7 @@ The design is placed but not yet routed or signed off. Every figure below comes 
 | About 48,000 cells | 53,153 synthesized, 48,574 without buffers and ties, TAPS 2 | r02 |
 | Utilization 52%, outline 1.6:1 | 51.75% synthesized, 54.9% placed; die 214.272 x 133.920 um | r04 |
 | SLVT at most 28% of cells | 0% (99.4% LVT, 0.6% RVT) | r04 |
-| Two complex samples per core cycle | not measured yet (the bench's workload run) | |
+| Two complex samples per core cycle | 2000 residual samples per 1000 core cycles (the locked goal is 2000) | bench workload run, r05 |
 | Skew 80 ps, insertion 380 ps core, 350 ps tx | no clock tree yet | |
 | Signals to M7, M8 and M9 power | flow setting M7, supply pins on M9 | `scripts/check_floorplan.tcl` |
 | Static IR drop 3% per rail | 2.49% VDD, 1.96% VSS, estimated (typical corner, activity 0.2, no clock tree) | flow `make flow-ir` at TAPS 3, before r04 |
@@ -42,9 +42,12 @@ The flow and checks use what the machine image provides: OpenROAD-flow-scripts (
 - `doc/integration.rst`: notes for chip integration.
 - `runs/runs.rst`: the run table, with a record of each run that decided something.
 
+## Verification status
+
+The testbench's eleven runs pass through the sign-off command, bit-exact against its own model and against the reference model's vectors, with coverage and mutants at their bars (r05). Six mutants survive at the default seed, each shown in `runs/r05_mutants.rst` to change nothing that the specification defines at the ports. The bench also passes on the synthesized netlist from random and all-ones starts (signoff's gatesim, 11 of its 12 items; the twelfth needs the final netlist). The rate-switch simulation measures a shortest core pulse of 452 ps, and the four-state simulation finds no unknown control output after the resets.
+
 ## Open
 
-- The testbench is being brought up against the RTL. Mutants and coverage are not in CI yet.
-- Clock trees, scan stitching, routing, GDS and the full sign-off run are not done, so nothing is signed off. The scan chains stand in `signoff/pending`.
+- Clock trees, routing, GDS and the full sign-off run are not done, so nothing is signed off. The scan chains stand in `signoff/pending` until they are stitched.
 - Hold at the macros' write pins (-15 ps before the tree) is left to the clock tree.
 - The power and IR figures are estimates from the placed netlist without a workload.
