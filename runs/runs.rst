@@ -72,3 +72,14 @@ Every run of the flow that decided something, newest last. Timing is at the slow
      -
      -
      - `r05_mutants.rst`
+   * - r06
+     - see record
+     - own checks on bad inputs
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r06_own_checks.rst`
