@@ -76,3 +76,17 @@ export PDN_M6_PITCH = 10.8
 export PDN_M7_PITCH = 10.8
 export PDN_M8_PITCH = 10.8
 export PDN_M9_PITCH = 10.8
+
+# Clock trees: the macro branches arrive this much ahead of the registers' mean, ps at SS. At FF the
+# lead shrinks to about 65 ps, which covers the macros' 50 ps hold and 8 ps of uncertainty.
+export MACRO_CLOCK_LEAD = 100
+
+# Routing: the platform's clock layers, and its capacity adjustment on the layers with cell pins. With
+# 0.25 on M4 to M7 too, the pin channel of the middle capture pair overflowed by one track in 33 gcells.
+export MIN_CLOCK_ROUTING_LAYER = M4
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+export UPPER_LAYER_ADJUSTMENT = 0.12
+
+# Fill after routing. The decap cells are left out, because added after routing they can break the
+# spacing to wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L

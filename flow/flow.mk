@@ -22,7 +22,7 @@ POWER_SETTINGS = $(addprefix -v ,PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH PDN_M8_P
 ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk NUM_CORES=8 \
   "DONT_USE_CELLS=$(DONT_USE_LIST) $(SYNTH_DONT_USE)" RTL_FILE_LIST=$(RTL_FILE_LIST) FLOW_SDC=$(FLOW_SDC) synth
 
-.PHONY: synth outline floorplan global-place place ci-flow ci-checks check-floorplan flow-images flow-ir flow-congestion flow-clean
+.PHONY: synth outline floorplan global-place place scan cts route eco final gds final-images ci-flow ci-checks check-floorplan flow-images flow-ir flow-congestion flow-clean
 
 synth:
 	@$(STAGE) $(FLOW_DIR)/1_synth.odb $(FLOW_LOGS)/1_synth.log $(SYNTH_SETTINGS) \
@@ -55,6 +55,54 @@ place: global-place
 	  $(FLOW_DIR)/3_2_repair.odb $(FLOW_SDC) flow/detail_place.tcl -- \
 	  $(OPENROAD_RUN) flow/detail_place.tcl
 	@$(MAKE) --no-print-directory flow-images IMAGE_STAGE=3_place
+
+scan: place
+	@$(STAGE) $(FLOW_DIR)/4_1_scan.odb $(FLOW_LOGS)/4_1_scan.log $(STAGE_SETTINGS) \
+	  $(FLOW_DIR)/3_place.odb flow/scan_chains.tcl -- \
+	  $(OPENROAD_RUN) flow/scan_chains.tcl
+
+cts: scan
+	@$(STAGE) $(FLOW_DIR)/4_2_tree.odb $(FLOW_LOGS)/4_2_tree.log $(STAGE_SETTINGS) \
+	  $(FLOW_DIR)/4_1_scan.odb $(FLOW_SDC) flow/cts.tcl flow/clock_tools.tcl -- \
+	  $(OPENROAD_RUN) flow/cts.tcl
+	@$(STAGE) $(FLOW_DIR)/4_3_macro_tree.odb $(FLOW_LOGS)/4_3_macro_tree.log $(STAGE_SETTINGS) -v MACRO_CLOCK_LEAD \
+	  $(FLOW_DIR)/4_2_tree.odb $(FLOW_SDC) flow/macro_tree.tcl flow/clock_tools.tcl -- \
+	  $(OPENROAD_RUN) flow/macro_tree.tcl
+	@$(STAGE) $(FLOW_DIR)/4_cts.odb $(FLOW_LOGS)/4_4_cts_repair.log $(STAGE_SETTINGS) \
+	  $(FLOW_DIR)/4_3_macro_tree.odb $(FLOW_SDC) constraints/merganser_oeq_common.tcl constraints/merganser_oeq_functional.tcl \
+	  flow/cts_repair.tcl flow/clock_tools.tcl -- \
+	  $(OPENROAD_RUN) flow/cts_repair.tcl
+
+route: cts
+	@$(STAGE) $(FLOW_DIR)/5_1_grt.odb $(FLOW_LOGS)/5_1_global_route.log $(STAGE_SETTINGS) \
+	  -v MIN_CLOCK_ROUTING_LAYER -v ROUTING_LAYER_ADJUSTMENT -v UPPER_LAYER_ADJUSTMENT \
+	  $(FLOW_DIR)/4_cts.odb $(FLOW_SDC) flow/global_route.tcl -- \
+	  $(OPENROAD_RUN) flow/global_route.tcl
+	@$(STAGE) $(FLOW_DIR)/5_2_route.odb $(FLOW_LOGS)/5_2_detail_route.log $(STAGE_SETTINGS) \
+	  $(FLOW_DIR)/5_1_grt.odb $(FLOW_SDC) flow/detail_route.tcl -- \
+	  $(OPENROAD_RUN) flow/detail_route.tcl
+
+eco: route
+	@$(STAGE) $(FLOW_DIR)/6_final.odb $(FLOW_LOGS)/6_eco.log $(STAGE_SETTINGS) -v FILL_CELLS \
+	  $(FLOW_DIR)/5_2_route.odb $(FLOW_SDC) flow/eco.tcl flow/clock_tools.tcl -- \
+	  $(OPENROAD_RUN) flow/eco.tcl
+
+final: eco
+	@for corner in slow fast; do \
+	  REPORT_CORNER=$$corner $(STAGE) $(FLOW_DIR)/reports/6_final_$${corner}_summary.rpt \
+	    $(FLOW_LOGS)/6_report_$$corner.log $(STAGE_SETTINGS) -v REPORT_CORNER \
+	    $(FLOW_DIR)/6_final.odb $(FLOW_SDC) flow/final_report.tcl flow/clock_tools.tcl -- \
+	    $(OPENROAD_RUN) flow/final_report.tcl || exit 1; \
+	done
+
+gds: final
+	@$(STAGE) $(FLOW_DIR)/6_final.gds $(FLOW_LOGS)/6_gds.log -v GDS_ALLOW_EMPTY -v ADDITIONAL_LEFS \
+	  $(FLOW_DIR)/6_final.def flow/gds.sh -- \
+	  bash flow/gds.sh
+
+final-images: final
+	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/layout_images.tcl > $(FLOW_LOGS)/images_6_final.log 2>&1
+	convert $(FLOW_DIR)/6_final.png -resize 900x -colors 128 $(FLOW_DIR)/6_final_small.png
 
 flow-images:
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/images.tcl > $(FLOW_LOGS)/images_$(IMAGE_STAGE).log 2>&1

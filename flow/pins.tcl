@@ -18,8 +18,13 @@ proc bus_bits { name } {
   return $names
 }
 
+# Pin shape along the layer's preferred direction, into the die
 proc pin_size { layer } {
-  set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set width [ord::dbu_to_microns [$tech_layer getWidth]]
+  if { [$tech_layer getDirection] eq "HORIZONTAL" } {
+    return [list [expr { 8 * $width }] $width]
+  }
   return [list $width [expr { 8 * $width }]]
 }
 

@@ -352,7 +352,7 @@ proc chain_loads { net } {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
     foreach bterm [$net getBTerms] {
-      if { [$bterm getIoType] eq "OUTPUT" } {
+      if { [$bterm getIoType] eq "OUTPUT" && [string match {scan_out\[*\]} [$bterm getName]] } {
         lappend loads [$bterm getName]
       }
     }
