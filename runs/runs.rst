@@ -83,3 +83,14 @@ Every run of the flow that decided something, newest last. Timing is at the slow
      -
      -
      - `r06_own_checks.rst`
+   * - r07
+     - ``da200d9``
+     - global route
+     - -46.1
+     - -563.7
+     - -8.3
+     - 0
+     - not run
+     - 15,625 with macros
+     - 56%
+     - `r07_cts_route.rst`
