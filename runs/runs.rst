@@ -94,3 +94,14 @@ Every run of the flow that decided something, newest last. Timing is at the slow
      - 15,625 with macros
      - 56%
      - `r07_cts_route.rst`
+   * - r08
+     - ``da200d9``
+     - detailed route
+     - -108.3
+     - -11,778
+     - -6.8
+     - 0
+     - 0 (router)
+     - 15,625 with macros
+     - 56%
+     - `r08_detail_route.rst`
