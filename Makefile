@@ -1,7 +1,7 @@
 # Merganser-OEQ
 
 .PHONY: all
-all: place
+all: gds
 
 # Implementation flow
 include flow/flow.mk

@@ -27,8 +27,13 @@ if { $setup_slack < 0 || $hold_slack < 0 } {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
 
+  # Scan flops may change size here. SDF* is barred only to keep scan cells out of synthesis.
+  unset_dont_use [get_lib_cells */SDFH*]
+
   global_route -start_incremental
-  repair_timing -setup -repair_tns 100 -setup_margin 5
+  # Sizing, Vt and pin swaps only: rebuffering needs global routes of every net, which a session
+  # that starts from the routed database does not have (RSZ-0074)
+  repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin 5 -max_buffer_percent 2
   detailed_placement
 

@@ -84,6 +84,7 @@ route: cts
 
 eco: route
 	@$(STAGE) $(FLOW_DIR)/6_final.odb $(FLOW_LOGS)/6_eco.log $(STAGE_SETTINGS) -v FILL_CELLS \
+	  -v MIN_CLOCK_ROUTING_LAYER -v ROUTING_LAYER_ADJUSTMENT -v UPPER_LAYER_ADJUSTMENT \
 	  $(FLOW_DIR)/5_2_route.odb $(FLOW_SDC) flow/eco.tcl flow/clock_tools.tcl -- \
 	  $(OPENROAD_RUN) flow/eco.tcl
 

@@ -26,7 +26,15 @@ The worst endpoints are the capture write registers under the north band again (
 
    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_capture/place14845/Y' ...
 
-so there is no ``6_final.odb``, no GDS and no sign-off run yet.
+The stage was then changed to rebuild the global routes before the repair and to let the repair resize scan flops (``SDFH*`` is barred only to keep scan cells out of synthesis). The repair then met setup and hold on the routed parasitics with 27 resized cells, mostly the under-sized scan flops that drive the capture enables, and 10 more for hold:
+
+::
+
+   final |  0 |  27 |  0 |  0 |  0 | +0.0% |  5.964 | -11503.6 |  0.0 |  0 | u_capture/u_fifo/storage[7][51]/D
+   final |  0 |  10 |  0 | +0.0% | 5.044 | 0.000 | u_capture/write_residual[53]/SI
+   eco: 166 nets rerouted
+
+The detailed route of those 166 nets went wrong, though: its first iteration ended with 2,102,516 markers, so the routed wires of the rest of the design were not kept as they were. The run was stopped there, and there is no ``6_final.odb``, no GDS and no sign-off run yet. The ECO's rerouting (which nets keep their wires, and the guides of the incremental route) is the first thing to fix.
 
 .. list-table::
    :header-rows: 1
