@@ -48,7 +48,7 @@ The testbench's eleven runs pass through the sign-off command, bit-exact against
 
 ## Open
 
-- The ECO stage stops in `repair_timing` on the routed database (RSZ-0074), so there is no final database, GDS or full sign-off run yet; nothing is signed off, and RTL freeze is not declared.
+- The ECO stage's repair meets setup (+6.0 ps) and hold on the routed parasitics, but its incremental detailed route of the 166 touched nets fails (2.1 million markers in the first pass), so there is no final database, GDS or full sign-off run yet. Nothing is signed off, and RTL freeze is not declared (r08).
 - The worst setup paths run from `u_lms/cap_valid` to the capture write registers under the north band (-108.3 ps routed). A register stage for the capture inputs next to the band is the planned RTL change (r07, r08).
 - Insertion delay is over its targets by 16 ps on `core` and 23 ps on `tx` (r07).
 - The power and IR figures are estimates from the placed netlist without a workload.
