@@ -87,6 +87,6 @@ export MIN_CLOCK_ROUTING_LAYER = M4
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 export UPPER_LAYER_ADJUSTMENT = 0.12
 
-# Fill after routing. The decap cells are left out, because added after routing they can break the
-# spacing to wires.
-export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+# Fill after routing, in each Vt, because the filler next to a cell must share its implant. The
+# decap cells are left out, because added after routing they can break the spacing to wires.
+export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

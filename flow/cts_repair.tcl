@@ -7,6 +7,9 @@ source flow/clock_tools.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Scan flops may change size from here on. SDF* is barred only to keep scan cells out of synthesis.
+unset_dont_use [get_lib_cells */SDFH*]
+
 repair_timing -setup -repair_tns 100 -setup_margin 10
 repair_timing -hold -hold_margin 15 -max_buffer_percent 10
 detailed_placement

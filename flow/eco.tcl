@@ -21,43 +21,23 @@ set hold_slack [sta::worst_slack_cmd min]
 puts [format "eco: routed worst setup slack %.1f ps, hold %.1f ps" [to_ps $setup_slack] [to_ps $hold_slack]]
 
 if { $setup_slack < 0 || $hold_slack < 0 } {
-  # Cells as they stand, to find what the repair touched
-  set before {}
-  foreach inst [[block] getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-
   # Scan flops may change size here. SDF* is barred only to keep scan cells out of synthesis.
   unset_dont_use [get_lib_cells */SDFH*]
 
-  global_route -start_incremental
   # Sizing, Vt and pin swaps only: rebuffering needs global routes of every net, which a session
   # that starts from the routed database does not have (RSZ-0074)
+  global_route -start_incremental
   repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin 5 -max_buffer_percent 2
   detailed_placement
 
-  # New, resized and moved cells lose the wires of their nets, and the router reconnects them
-  set touched {}
-  foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if { [dict exists $before $name] && [dict get $before $name] eq $now } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] ni { POWER GROUND } } {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    if { [$net getWire] ne "NULL" } {
+  # Every signal wire is routed again along the kept guides. Rerouting only the touched nets left
+  # the router with broken nets (checkConnectivity).
+  foreach net [[block] getNets] {
+    if { [$net getSigType] ni { POWER GROUND } && [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: [dict size $touched] nets rerouted"
   global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
   detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 \
     -verbose 1
@@ -68,21 +48,5 @@ if { $setup_slack < 0 || $hold_slack < 0 } {
   puts "eco: nothing to repair"
 }
 
-# Fill every row gap; taps stay
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
 global_connect
-
-save_stage 6_final
-write_def $flow_dir/6_final.def
-
-# Netlist without taps and fill
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if { [$master getType] in { CORE_SPACER CORE_WELLTAP } || [$master isEndCap] } {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical_only $flow_dir/6_final.v
+save_stage 5_3_eco

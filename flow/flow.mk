@@ -83,12 +83,14 @@ route: cts
 	  $(OPENROAD_RUN) flow/detail_route.tcl
 
 eco: route
-	@$(STAGE) $(FLOW_DIR)/6_final.odb $(FLOW_LOGS)/6_eco.log $(STAGE_SETTINGS) -v FILL_CELLS \
-	  -v MIN_CLOCK_ROUTING_LAYER -v ROUTING_LAYER_ADJUSTMENT -v UPPER_LAYER_ADJUSTMENT \
+	@$(STAGE) $(FLOW_DIR)/5_3_eco.odb $(FLOW_LOGS)/5_3_eco.log $(STAGE_SETTINGS) \
 	  $(FLOW_DIR)/5_2_route.odb $(FLOW_SDC) flow/eco.tcl flow/clock_tools.tcl -- \
 	  $(OPENROAD_RUN) flow/eco.tcl
 
 final: eco
+	@$(STAGE) $(FLOW_DIR)/6_final.odb $(FLOW_LOGS)/6_fill.log $(STAGE_SETTINGS) -v FILL_CELLS \
+	  $(FLOW_DIR)/5_3_eco.odb flow/fill.tcl -- \
+	  $(OPENROAD_RUN) flow/fill.tcl
 	@for corner in slow fast; do \
 	  REPORT_CORNER=$$corner $(STAGE) $(FLOW_DIR)/reports/6_final_$${corner}_summary.rpt \
 	    $(FLOW_LOGS)/6_report_$$corner.log $(STAGE_SETTINGS) -v REPORT_CORNER \
