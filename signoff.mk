@@ -24,10 +24,16 @@ own-checks: own-clock own-slvt own-scan
 
 own-clock:
 	@mkdir -p $(OWN_DIR)/clock
-	@rm -f $(OWN_DIR)/clock/*.tsv
-	@for mode in wide narrow shift; do \
-	  CLOCK_MODE=$$mode CLOCK_DB=$(FINAL_DB) CLOCK_OUT=$(OWN_DIR)/clock $(OWN_RUN) scripts/clock_tree.tcl > $(OWN_DIR)/clock/$$mode.log 2>&1 || \
-	    echo "clock tree: the $$mode session failed, see $(OWN_DIR)/clock/$$mode.log"; \
+	@rm -f $(OWN_DIR)/clock/*.tsv $(OWN_DIR)/clock/*.spef
+	@CLOCK_DB=$(FINAL_DB) CLOCK_OUT=$(OWN_DIR)/clock $(OWN_RUN) scripts/clock_extract.tcl > $(OWN_DIR)/clock/extract.log 2>&1 || \
+	  echo "clock tree: the extraction failed, see $(OWN_DIR)/clock/extract.log"
+	@for corner in slow typical fast; do \
+	  for mode in wide narrow shift; do \
+	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DB=$(FINAL_DB) CLOCK_OUT=$(OWN_DIR)/clock $(OWN_RUN) scripts/clock_tree.tcl \
+	      > $(OWN_DIR)/clock/$$mode.$$corner.log 2>&1 || \
+	      echo "clock tree: the $$mode session at $$corner failed, see $(OWN_DIR)/clock/$$mode.$$corner.log" & \
+	  done; \
+	  wait; \
 	done
 	@CLOCK_OUT=$(OWN_DIR)/clock tclsh scripts/clock_tree_check.tcl > $(OWN_DIR)/clock/check.log; status=$$?; \
 	  cat $(OWN_DIR)/clock/check.log; exit $$status

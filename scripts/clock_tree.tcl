@@ -1,11 +1,13 @@
-# Clock latency of every register in one mode at every corner, written for scripts/clock_tree_check.tcl
+# Clock latency of every register in one mode at one corner, written for scripts/clock_tree_check.tcl.
+# One corner a session, because with several loaded a generated clock's latency mixes them.
 
 set mode $::env(CLOCK_MODE)
+set corner $::env(CLOCK_CORNER)
 set db_file [expr { [info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "build/flow/6_final.odb" }]
 set out_dir [expr { [info exists ::env(CLOCK_OUT)] ? $::env(CLOCK_OUT) : "build/own/clock" }]
 set asap7_dir $::env(FLOW_HOME)/platforms/asap7
 file mkdir $out_dir
-set result [open $out_dir/$mode.tsv w]
+set result [open $out_dir/$mode.$corner.tsv w]
 
 # Every line of the result is read by the check, and a session that stops early leaves no "end" line
 proc record { args } {
@@ -13,13 +15,10 @@ proc record { args } {
   flush $::result
 }
 
-# Corners, with the database and the mode's constraints
-set corners { slow SLOW_LIB_FILES typical TYPICAL_LIB_FILES fast FAST_LIB_FILES }
-define_corners {*}[dict keys $corners]
-dict for {corner variable} $corners {
-  foreach lib $::env($variable) {
-    read_liberty -corner $corner $lib
-  }
+set library_variable [dict get { slow SLOW_LIB_FILES typical TYPICAL_LIB_FILES fast FAST_LIB_FILES } $corner]
+define_corners $corner
+foreach lib $::env($library_variable) {
+  read_liberty -corner $corner $lib
 }
 read_db $db_file
 source $asap7_dir/setRC.tcl
@@ -48,14 +47,13 @@ foreach net [$block getNets] {
     break
   }
 }
+# The extraction is written once by scripts/clock_extract.tcl
 if { $routed } {
   set spef $out_dir/[file rootname [file tail $db_file]].spef
-  if { ![file exists $spef] || [file mtime $spef] < [file mtime $db_file] } {
-    extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
-    write_spef $spef
-  } else {
-    read_spef $spef
+  if { ![file exists $spef] } {
+    error "$spef is missing"
   }
+  read_spef $spef
   record parasitics extracted $spef
 } else {
   record parasitics estimated placement

@@ -18,45 +18,47 @@ set parasitics_ok 1
 set parasitics_detail {}
 set latencies {}
 foreach mode $modes {
-  set file_name $out_dir/$mode.tsv
-  if { ![file exists $file_name] } {
-    result 0 clock_$mode "$file_name is missing"
-    continue
-  }
-  set input [open $file_name]
-  set complete 0
-  foreach line [split [read $input] "\n"] {
-    set fields [split $line "\t"]
-    switch [lindex $fields 0] {
-      tree {
-        lassign $fields - widest limit
-        if { $widest > $limit } {
-          set tree_ok 0
+  foreach measured_corner { slow typical fast } {
+    set file_name $out_dir/$mode.$measured_corner.tsv
+    if { ![file exists $file_name] } {
+      result 0 clock_${mode}_$measured_corner "$file_name is missing"
+      continue
+    }
+    set input [open $file_name]
+    set complete 0
+    foreach line [split [read $input] "\n"] {
+      set fields [split $line "\t"]
+      switch [lindex $fields 0] {
+        tree {
+          lassign $fields - widest limit
+          if { $widest > $limit } {
+            set tree_ok 0
+          }
+          lappend tree_detail "$mode $measured_corner: widest register clock net $widest sinks"
         }
-        lappend tree_detail "$mode: widest register clock net $widest sinks"
-      }
-      parasitics {
-        if { [lindex $fields 1] ne "extracted" } {
-          set parasitics_ok 0
+        parasitics {
+          if { [lindex $fields 1] ne "extracted" } {
+            set parasitics_ok 0
+          }
+          lappend parasitics_detail "$mode $measured_corner: [lrange $fields 1 end]"
         }
-        lappend parasitics_detail "$mode: [lrange $fields 1 end]"
-      }
-      latency {
-        lassign $fields - clock corner latency pin
-        dict lappend latencies [list $mode $clock $corner] [list $latency $pin]
-      }
-      macros - {} {
-      }
-      end {
-        set complete 1
-      }
-      default {
-        result 0 clock_$mode "unread line in $file_name: $line"
+        latency {
+          lassign $fields - clock corner latency pin
+          dict lappend latencies [list $mode $clock $corner] [list $latency $pin]
+        }
+        macros - {} {
+        }
+        end {
+          set complete 1
+        }
+        default {
+          result 0 clock_${mode}_$measured_corner "unread line in $file_name: $line"
+        }
       }
     }
+    close $input
+    result $complete clock_${mode}_$measured_corner "[expr { $complete ? {measured} : {stopped before its end} }] ($file_name)"
   }
-  close $input
-  result $complete clock_$mode "[expr { $complete ? {measured} : {stopped before its end} }] ($file_name)"
 }
 
 result $tree_ok clock_tree "a built tree leaves no more than 64 sinks on one clock net; [join $tree_detail {, }]"
