@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the flow that decided something, newest last. Timing is at the slow corner (SS, 0.63 V, 100 C) in wide mode with the flow's SDC (904.2 ps, 27.2 ps setup uncertainty, 5% OCV, 10% on the macros' typical views, scan flops in place, ``scan_en`` free) and ideal clocks, because no clock tree is built yet. Hold is at the fast corner. Figures resting on the fakeram views are estimates, since those views are typical only.
+Every run of the flow that decided something, newest last. Up to r04 timing is at the slow corner (SS, 0.63 V, 100 C) in wide mode with the flow's SDC (904.2 ps, 27.2 ps setup uncertainty, 5% OCV, 10% on the macros' typical views, scan flops in place, ``scan_en`` free) and ideal clocks. From r07 on the clocks are propagated through the built trees, and from r09 on the figures are the sign-off command's, as the worst over all three modes (setup at SS, hold at any corner). Hold is at the fast corner unless the record says otherwise. Figures resting on the fakeram views are estimates, since those views are typical only.
 
 .. list-table::
    :header-rows: 1
@@ -105,3 +105,14 @@ Every run of the flow that decided something, newest last. Timing is at the slow
      - 15,625 with macros
      - 56%
      - `r08_detail_route.rst`
+   * - r09
+     - ``9c26c3d``
+     - final database, GDS, full sign-off
+     - -0.9
+     - -1.9
+     - -12.6 (shift, FF)
+     - 0
+     - 0 (router and deck)
+     - 15,498 with macros
+     - 55.9%
+     - `r09_full_signoff.rst`
