@@ -76,8 +76,16 @@ export PDN_M6_PITCH = 10.8
 export PDN_M7_PITCH = 10.8
 export PDN_M8_PITCH = 10.8
 export PDN_M9_PITCH = 10.8
+export PDN_MACRO_M5_PITCH = 2.16
+export PDN_MACRO_M6_PITCH = 2.16
 
-# Clock trees: the macro branches arrive this much ahead of the registers' mean, ps at SS. At FF the
+# Clock trees. The root delays aim at the placement estimate, which read 14 ps under the routed mean
+# on core and 10 ps over it on tx (r09), so the goals sit that far from the 380 and 350 ps targets.
+export CTS_CLUSTER_DIAMETER = 25
+export CORE_LATENCY_GOAL = 366
+export TX_LATENCY_GOAL = 360
+
+# The macro branches arrive this much ahead of the registers' mean, ps at SS. At FF the
 # lead shrinks to about 65 ps, which covers the macros' 50 ps hold and 8 ps of uncertainty.
 export MACRO_CLOCK_LEAD = 100
 

@@ -52,18 +52,21 @@ dict for {domain iterms} $macro_clocks {
   puts "clock tree: [llength $iterms] macro clock pins of $domain taken off the tree"
 }
 
-# Register trees on M5 wire, LVT buffers
+# Register trees on M5 wire, SLVT buffers. With LVT the core tree alone came to 386 ps before routing,
+# over its 380 ps target with no room left for the root delay. Leaf clusters are kept small, because
+# leaves 50 um wide reached 145 ps of slew at TT once routed.
 set_wire_rc -clock -layer M5
-set buffers { BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L }
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $buffers -sink_clustering_enable -balance_levels \
-  -repair_clock_nets
+set buffers { BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL }
+unset_dont_use $buffers
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $buffers -sink_clustering_enable -balance_levels \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
 # Root delays for the insertion targets at the slow corner
-pad_root core 380
-pad_root tx 350
+pad_root core $::env(CORE_LATENCY_GOAL)
+pad_root tx $::env(TX_LATENCY_GOAL)
 
 # fab has no target of its own. Its root gets the delay that lines it up with the other trees on
 # clk_scan, so that shift needs no padding there.

@@ -17,7 +17,8 @@ SYNTH_SETTINGS = $(addprefix -v ,DESIGN_NAME VERILOG_FILES ADDITIONAL_LIBS ADDIT
 STAGE_SETTINGS = flow/common.tcl $(addprefix -v ,SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_LIST \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
 FLOORPLAN_SETTINGS = $(addprefix -v ,CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO MACRO_PIN_CHANNEL)
-POWER_SETTINGS = $(addprefix -v ,PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH PDN_M8_PITCH PDN_M9_PITCH)
+POWER_SETTINGS = $(addprefix -v ,PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH PDN_M8_PITCH PDN_M9_PITCH \
+  PDN_MACRO_M5_PITCH PDN_MACRO_M6_PITCH)
 
 ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk NUM_CORES=8 \
   "DONT_USE_CELLS=$(DONT_USE_LIST) $(SYNTH_DONT_USE)" RTL_FILE_LIST=$(RTL_FILE_LIST) FLOW_SDC=$(FLOW_SDC) synth
@@ -63,6 +64,7 @@ scan: place
 
 cts: scan
 	@$(STAGE) $(FLOW_DIR)/4_2_tree.odb $(FLOW_LOGS)/4_2_tree.log $(STAGE_SETTINGS) \
+	  -v CTS_CLUSTER_DIAMETER -v CORE_LATENCY_GOAL -v TX_LATENCY_GOAL \
 	  $(FLOW_DIR)/4_1_scan.odb $(FLOW_SDC) flow/cts.tcl flow/clock_tools.tcl -- \
 	  $(OPENROAD_RUN) flow/cts.tcl
 	@$(STAGE) $(FLOW_DIR)/4_3_macro_tree.odb $(FLOW_LOGS)/4_3_macro_tree.log $(STAGE_SETTINGS) -v MACRO_CLOCK_LEAD \
@@ -86,10 +88,17 @@ eco: route
 	@$(STAGE) $(FLOW_DIR)/5_3_eco.odb $(FLOW_LOGS)/5_3_eco.log $(STAGE_SETTINGS) \
 	  $(FLOW_DIR)/5_2_route.odb $(FLOW_SDC) flow/eco.tcl flow/clock_tools.tcl -- \
 	  $(OPENROAD_RUN) flow/eco.tcl
+	@$(STAGE) $(FLOW_DIR)/5_4_shift.odb $(FLOW_LOGS)/5_4_shift.log $(STAGE_SETTINGS) \
+	  $(FLOW_DIR)/5_3_eco.odb constraints/merganser_oeq_shift.sdc constraints/merganser_oeq_common.tcl \
+	  flow/shift_hold.tcl flow/clock_tools.tcl -- \
+	  $(OPENROAD_RUN) flow/shift_hold.tcl
+	@$(STAGE) $(FLOW_DIR)/5_5_reroute.odb $(FLOW_LOGS)/5_5_reroute.log $(STAGE_SETTINGS) \
+	  $(FLOW_DIR)/5_4_shift.odb $(FLOW_SDC) flow/reroute.tcl -- \
+	  $(OPENROAD_RUN) flow/reroute.tcl
 
 final: eco
 	@$(STAGE) $(FLOW_DIR)/6_final.odb $(FLOW_LOGS)/6_fill.log $(STAGE_SETTINGS) -v FILL_CELLS \
-	  $(FLOW_DIR)/5_3_eco.odb flow/fill.tcl -- \
+	  $(FLOW_DIR)/5_5_reroute.odb flow/fill.tcl -- \
 	  $(OPENROAD_RUN) flow/fill.tcl
 	@for corner in slow fast; do \
 	  REPORT_CORNER=$$corner $(STAGE) $(FLOW_DIR)/reports/6_final_$${corner}_summary.rpt \

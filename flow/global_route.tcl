@@ -17,7 +17,7 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_cong
 # difference to extracted parasitics, which was up to 60 ps on the long enable nets of the captures.
 estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells */SDFH*]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 30
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 global_route -start_incremental
