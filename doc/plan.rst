@@ -662,7 +662,7 @@ The block then draws about 87 mW, or 138 mA at 0.63 V. We give half of the 18.9 
 Cells, threshold voltages and sizes
 -----------------------------------
 
-Flops and clock buffers are LVT. An SLVT flop's shorter clock-to-output would cost hold margin at FF, and the trees gain nothing from SLVT speed because their insertion is padded to a target anyway, while they would leak more. Logic is LVT by default, RVT where slack allows, and SLVT only on the critical stages, at most 28% of all cells.
+Flops are LVT, because an SLVT flop's shorter clock-to-output would cost hold margin at FF. The clock buffers are SLVT. With LVT buffers the core tree alone, behind the rate mux, the test mux and the clock gates, came to 386 ps before routing and 401 ps routed, over its 380 ps target with no root delay left to trim (run r09). SLVT buffers leave room for a root delay, so the tree can be padded to its target. Logic is LVT by default, RVT where slack allows, and SLVT only on the critical stages, at most 28% of all cells.
 
 .. list-table::
    :header-rows: 1
@@ -689,3 +689,8 @@ Sizes chosen from the first synthesis
 -------------------------------------
 
 ``TAPS`` may lie between 2 and 4, and is set to the count that comes nearest the 48,000-cell estimate. The first synthesis gave 63,839 cells at 3 taps (58,695 without buffers and ties) and 53,153 at 2 taps (48,574), so this build has 2 taps per phase (run r02). The FIR keeps a fixed part of about 10,000 cells (window, Booth registers, final adders and output registers), so one tap costs about 8,500 cells. The outline above follows from the 2-tap area.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``9cad77a``, the last change to ``rtl/``. It is the design of run r09, the first that was routed, filled, streamed to GDS and run through every sign-off check in all three modes. From here on an RTL change needs a reason from a sign-off or flow report, a review finding or a failing test, and the run record that follows it names that reason.

@@ -143,6 +143,8 @@ proc pad_scan_branches { } {
 
 # Mean arrival at the macro clock pins of one tree, slow corner
 proc macro_arrival { domain } {
+  # After estimate_parasitics the macro clock pins have no arrival until timing is updated in full
+  sta::worst_slack_cmd max
   set values {}
   foreach inst [[block] getInsts] {
     if { ![[$inst getMaster] isBlock] } {

@@ -78,6 +78,7 @@ export PDN_M8_PITCH = 10.8
 export PDN_M9_PITCH = 10.8
 export PDN_MACRO_M5_PITCH = 2.16
 export PDN_MACRO_M6_PITCH = 2.16
+export PDN_MACRO_M7_PITCH = 4.32
 
 # Clock trees. The root delays aim at the placement estimate, which read 14 ps under the routed mean
 # on core and 10 ps over it on tx (r09), so the goals sit that far from the 380 and 350 ps targets.

@@ -9,6 +9,8 @@ ORFS_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_NICKNAME)/base
 OPENROAD_RUN = openroad -no_init -no_splash -exit -threads 8
 STAGE = flow/stage.sh
 export FLOW_DIR
+HANDOFF_DIR = build/handoff
+export HANDOFF_DIR
 
 # Settings that each stage depends on
 SYNTH_SETTINGS = $(addprefix -v ,DESIGN_NAME VERILOG_FILES ADDITIONAL_LIBS ADDITIONAL_LEFS SYNTH_HDL_FRONTEND \
@@ -18,12 +20,12 @@ STAGE_SETTINGS = flow/common.tcl $(addprefix -v ,SLOW_LIB_FILES FAST_LIB_FILES D
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
 FLOORPLAN_SETTINGS = $(addprefix -v ,CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO MACRO_PIN_CHANNEL)
 POWER_SETTINGS = $(addprefix -v ,PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH PDN_M8_PITCH PDN_M9_PITCH \
-  PDN_MACRO_M5_PITCH PDN_MACRO_M6_PITCH)
+  PDN_MACRO_M5_PITCH PDN_MACRO_M6_PITCH PDN_MACRO_M7_PITCH)
 
 ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk NUM_CORES=8 \
   "DONT_USE_CELLS=$(DONT_USE_LIST) $(SYNTH_DONT_USE)" RTL_FILE_LIST=$(RTL_FILE_LIST) FLOW_SDC=$(FLOW_SDC) synth
 
-.PHONY: synth outline floorplan global-place place scan cts route eco final gds final-images ci-flow ci-checks check-floorplan flow-images flow-ir flow-congestion flow-clean
+.PHONY: synth outline floorplan global-place place scan cts route eco final gds handoff final-images ci-flow ci-checks check-floorplan flow-images flow-ir flow-congestion flow-clean
 
 synth:
 	@$(STAGE) $(FLOW_DIR)/1_synth.odb $(FLOW_LOGS)/1_synth.log $(SYNTH_SETTINGS) \
@@ -111,6 +113,26 @@ gds: final
 	@$(STAGE) $(FLOW_DIR)/6_final.gds $(FLOW_LOGS)/6_gds.log -v GDS_ALLOW_EMPTY -v ADDITIONAL_LEFS \
 	  $(FLOW_DIR)/6_final.def flow/gds.sh -- \
 	  bash flow/gds.sh
+
+# Hand-off views: GDS, abstract, netlist, parasitics, constraints and timing views by mode, pin order
+handoff: gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/merganser_oeq.gds
+	cp $(FLOW_DIR)/6_final.v $(HANDOFF_DIR)/merganser_oeq.v
+	cp $(FLOW_DIR)/6_final_slow.spef $(HANDOFF_DIR)/merganser_oeq.spef
+	$(OPENROAD_RUN) flow/handoff.tcl > $(FLOW_LOGS)/handoff.log 2>&1
+	@for corner in SS TT FF; do \
+	  for mode in wide narrow shift; do \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner openroad -no_init -no_splash -exit -threads 2 flow/handoff_views.tcl \
+	      > $(FLOW_LOGS)/handoff_$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	  wait; \
+	done
+	@for mode in wide narrow shift; do for corner in SS TT FF; do \
+	  test -s $(HANDOFF_DIR)/merganser_oeq_$${mode}_$$corner.lib || \
+	    { echo "handoff: no timing view for $$mode at $$corner, see $(FLOW_LOGS)/handoff_$${mode}_$$corner.log"; exit 1; }; \
+	done; done
+	@ls $(HANDOFF_DIR)
 
 final-images: final
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/layout_images.tcl > $(FLOW_LOGS)/images_6_final.log 2>&1

@@ -4,6 +4,9 @@ source flow/clock_tools.tcl
 set_propagated_clock [all_clocks]
 set db [ord::get_db]
 
+# SLVT drivers like the register trees, so that the branches can arrive the lead ahead of them
+unset_dont_use BUFx12_ASAP7_75t_SL
+
 # Macro branches: each group of like macros on one side of the core is fed over its own wire by a
 # driver at the branch root beside the test mux. The tree builder is not used here,
 # because for so few and so scattered sinks it made a branch 60 ps later than the registers.
@@ -23,7 +26,7 @@ foreach domain { core tx } {
     dict lappend groups [[$inst getMaster] getName]_$side $iterm
   }
   dict for {group iterms} $groups {
-    set driver [odb::dbInst_create [block] [$db findMaster BUFx12_ASAP7_75t_L] clk_${domain}_macro_${group}_driver]
+    set driver [odb::dbInst_create [block] [$db findMaster BUFx12_ASAP7_75t_SL] clk_${domain}_macro_${group}_driver]
     $driver setLocation {*}[$root getLocation]
     $driver setPlacementStatus PLACED
     [$driver findITerm A] connect $trunk
@@ -36,7 +39,7 @@ foreach domain { core tx } {
       set inst [$iterm getInst]
       lassign [$iterm getAvgXY] found x y
       set name [string map { / _ . _ "\\" "" "[" "" "]" "" } [$inst getName]]
-      set buffer [odb::dbInst_create [block] [$db findMaster BUFx12_ASAP7_75t_L] clk_${domain}_macro_$name]
+      set buffer [odb::dbInst_create [block] [$db findMaster BUFx12_ASAP7_75t_SL] clk_${domain}_macro_$name]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       set net [odb::dbNet_create [block] clk_${domain}_macro_$name]

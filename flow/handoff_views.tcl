@@ -1,0 +1,37 @@
+# Timing view of the final layout in one mode at one corner. One corner a session, because with
+# several loaded the fast view gets the slow clock-to-output and hides hold misses at the top.
+set flow_dir $::env(FLOW_DIR)
+set out_dir $::env(HANDOFF_DIR)
+set mode $::env(VIEW_MODE)
+set corner $::env(VIEW_CORNER)
+set asap7_dir $::env(FLOW_HOME)/platforms/asap7
+set ::clock_tree_built 1
+file mkdir $out_dir
+
+foreach lib $::env([dict get { SS SLOW_LIB_FILES TT TYPICAL_LIB_FILES FF FAST_LIB_FILES } $corner]) {
+  read_liberty $lib
+}
+read_db $flow_dir/6_final.odb
+source $asap7_dir/setRC.tcl
+read_sdc constraints/merganser_oeq_$mode.sdc
+set_propagated_clock [all_clocks]
+read_spef $flow_dir/6_final_slow.spef
+
+# The constraints as plain SDC, for the integrator's timer
+if { $corner eq "SS" } {
+  write_sdc -no_timestamp $out_dir/merganser_oeq_$mode.sdc
+}
+
+# The model starts at the pins. A driving cell on the inputs would be counted into every arc, and
+# the top adds its own driver, so the inputs are driven ideally here.
+set_drive 0 [all_inputs]
+
+# The model writer finds no arcs behind a generated clock, so core is taken off and its master
+# reaches the core registers through the rate mux, which the mode's case analysis sets
+set generated [get_clocks -quiet core]
+if { [llength $generated] } {
+  delete_generated_clock $generated
+}
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name merganser_oeq_${mode}_$corner -cell_name merganser_oeq \
+  $out_dir/merganser_oeq_${mode}_$corner.lib
