@@ -1,7 +1,7 @@
 # Merganser-OEQ
 
 .PHONY: all
-all: gds
+all: handoff
 
 # Implementation flow
 include flow/flow.mk

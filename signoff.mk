@@ -7,7 +7,7 @@ OWN_RUN = openroad -no_init -no_splash -exit -threads 4
 FINAL_DB = $(FLOW_DIR)/6_final.odb
 FINAL_NETLIST = $(FLOW_DIR)/6_final.v
 
-.PHONY: signoff own-checks own-sims own-clock own-slvt own-scan own-xprop own-rate-switch
+.PHONY: signoff own-checks own-sims own-clock own-slvt own-scan own-floorplan own-xprop own-rate-switch
 
 # A clean rebuild: the flow's outputs go first, and final is followed by gds because sign-off reads
 # the GDS. Every check runs even when an earlier one fails, so one run lists all the next work.
@@ -17,10 +17,11 @@ signoff:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory -k own-checks own-sims || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # Checks on the final database and netlist
-own-checks: own-clock own-slvt own-scan
+own-checks: own-clock own-slvt own-scan own-floorplan
 
 own-clock:
 	@mkdir -p $(OWN_DIR)/clock
@@ -42,6 +43,12 @@ own-slvt:
 	@mkdir -p $(OWN_DIR)
 	@VT_DB=$(FINAL_DB) $(OWN_RUN) scripts/vt_share.tcl > $(OWN_DIR)/vt_share.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|OPEN)|failed$$|Error' $(OWN_DIR)/vt_share.log; exit $$status
+
+# Utilization, outline and the floorplan targets on the final database
+own-floorplan:
+	@mkdir -p $(OWN_DIR)
+	@CHECK_DB=$(FINAL_DB) $(OWN_RUN) scripts/check_floorplan.tcl > $(OWN_DIR)/floorplan.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|OPEN)|Error' $(OWN_DIR)/floorplan.log; exit $$status
 
 own-scan:
 	NETLIST=$(FINAL_NETLIST) bash tests/scan/run.sh

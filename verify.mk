@@ -24,8 +24,9 @@ taps4:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_place.odb --out build/signoff/early
 
-check-placed: place
-	$(OPENROAD_RUN) scripts/check_floorplan.tcl
+# The floorplan and scan check reads the database after the chains are stitched
+check-placed: scan
+	CHECK_DB=build/flow/4_1_scan.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
 ci:
 	bash scripts/run_steps.sh $(CI_DIR) model-test unit-test bench-check taps4 own-xprop own-rate-switch ci-flow check-placed early

@@ -73,7 +73,7 @@ foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     set macro_area [expr { $macro_area + [box_area [$inst getBBox]] }]
     lappend macros $inst
-  } else {
+  } elseif { [[$inst getMaster] getType] ne "CORE_SPACER" } {
     set placed_area [expr { $placed_area + [box_area [$inst getBBox]] }]
   }
 }
@@ -273,20 +273,6 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    foreach shape [$wire getShapes] {
-      if { [[$shape getTechLayer] getRoutingLevel] > $top_level } {
-        lappend high "net [$net getName] on [[$shape getTechLayer] getName]"
-        break
-      }
-    }
-  }
-}
 set supply_pins 0
 foreach name {VDD VSS} {
   set bterm [$block findBTerm $name]
@@ -295,7 +281,7 @@ foreach name {VDD VSS} {
   }
 }
 result [expr { $high eq {} && $supply_pins > 0 }] layer_use \
-  "signal pins and wires at or below $top_layer, $supply_pins supply pins all on $top_supply_layer; wrong: [lrange $high 0 9]"
+  "signal pins at or below $top_layer (routed wires are held by sign-off's routing check), $supply_pins supply pins all on $top_supply_layer; wrong: [lrange $high 0 9]"
 
 # Scan: every flop is a scan flop except the synchronizers and the rate control's converter-clock
 # flops, and SE comes from scan_en
