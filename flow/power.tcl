@@ -30,19 +30,25 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macros: denser M5 to M7 straps over each one, joined to the core grid's M8. With the core straps
-# alone, only one M5 strap of each net crossed the 6 um wide coefficient store, and its ground
-# dropped 3.6% (r09). The macro grid's own M7 is needed, because the core grid's M7 at 10.8 um
-# misses some macros, and their M5 and M6 then float.
+# Macros: their M4 supply pins meet the M5 straps that cross them
 define_pdn_grid -name macros -voltage_domains CORE -macro -halo {2 2 2 2} \
-  -cells {fakeregfile_128x64 fakeram_256x64 fakeram_32x46}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_MACRO_M5_PITCH) -offset 0.3
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_MACRO_M6_PITCH) -offset 0.5
-add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.096 -pitch $::env(PDN_MACRO_M7_PITCH) -offset 1.0
+  -cells {fakeregfile_128x64 fakeram_256x64}
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid macros -layers {M7 M8}
+
+# The coefficient store gets its own M5 to M7 straps, joined to the core grid's M8. With the core
+# straps alone only one M5 strap of each net crossed this 6 um wide macro, and its ground dropped
+# 3.6% (r09). Its own M7 is needed, because the core M7 at 10.8 um can miss it. The other macros
+# keep the core straps, since the same straps over the capture buffers overflowed the global route
+# in the middle capture channel (r10).
+define_pdn_grid -name coefficient_store -voltage_domains CORE -macro -halo {2 2 2 2} \
+  -cells {fakeram_32x46}
+add_pdn_stripe -grid coefficient_store -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_MACRO_M5_PITCH) -offset 0.3
+add_pdn_stripe -grid coefficient_store -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_MACRO_M6_PITCH) -offset 0.5
+add_pdn_stripe -grid coefficient_store -layer M7 -width 0.544 -spacing 0.096 -pitch $::env(PDN_MACRO_M7_PITCH) -offset 1.0
+add_pdn_connect -grid coefficient_store -layers {M4 M5}
+add_pdn_connect -grid coefficient_store -layers {M5 M6}
+add_pdn_connect -grid coefficient_store -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid coefficient_store -layers {M7 M8}
 
 pdngen
 global_connect
