@@ -622,6 +622,8 @@ Power
 
 The grid has M1 and M2 rails on the cell rows, M5 straps over the macros to meet their M4 supply pins, M6 and M7 straps at a pitch that leaves M6 to the bus, and M8 and M9 straps, with the block's supply pins on M9. Signals stop at M7.
 
+The coefficient store is only 6 um wide, so the core's M5 straps at 5.4 um crossed it once per net, and its ground dropped 3.6% in the sign-off analysis of run r09. It gets its own M5 and M6 straps at 2.16 um and M7 straps at 4.32 um, joined to M8. The same straps over every macro took too many tracks from the capture data nets, which then overflowed the middle capture channel at global route (run r10).
+
 The static drop limit is 3% of 0.63 V, 18.9 mV on each rail. The macros draw 8 x 4 + 8 x 3 + 1 = 57 mW. We estimate the standard cells from their switched capacitance at 1105.92 MHz and 0.63 V, with the layer capacitance of the platform's RC table and the ``SDFHx1`` clock pin (0.46 fF).
 
 .. list-table::
