@@ -148,7 +148,7 @@ ci-checks:
 	$(OPENROAD_RUN) flow/ci_checks.tcl
 
 check-floorplan:
-	$(OPENROAD_RUN) scripts/check_floorplan.tcl
+	CHECK_DB=$(FLOW_DIR)/4_1_scan.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
 flow-clean:
 	rm -rf $(FLOW_DIR)/orfs $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.sha256

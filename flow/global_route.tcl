@@ -20,9 +20,11 @@ unset_dont_use [get_lib_cells */SDFH*]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 30
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+
+# The whole design is routed again. After 319 slew and 85 hold buffers the incremental route left
+# 180 overflows around the middle capture channel, where the first route had just converged (r10).
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion_repair.rpt -verbose
 
 check_placement -verbose
 global_connect

@@ -1,7 +1,7 @@
-# Floorplan and scan targets, held on the placed database and the flow settings
+# Floorplan and scan targets, held on the stitched or final database and the flow settings
 
 set flow_dir build/flow
-set db_file [expr { [info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_dir/3_place.odb" }]
+set db_file [expr { [info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_dir/4_1_scan.odb" }]
 set synth_file [expr { [info exists ::env(CHECK_SYNTH_DB)] ? $::env(CHECK_SYNTH_DB) : "$flow_dir/1_synth.odb" }]
 set limits_file signoff/merganser_oeq.limits.toml
 set failures 0
