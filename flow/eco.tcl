@@ -19,10 +19,10 @@ puts [format "eco: routed worst setup slack %.1f ps, hold %.1f ps" [to_ps $setup
 # Scan flops may change size here. SDF* is barred only to keep scan cells out of synthesis.
 unset_dont_use [get_lib_cells */SDFH*]
 
-# Clock leaves wider than the limit get their buffer moved to the middle of their registers. The tree
-# builder left two leaves of the capture clock gate 51 um wide with the buffer at one end, and their
-# far registers saw 121 ps of clock slew at TT against a limit of 60 ps (r10).
-set leaf_span_limit 30.0
+# A clock leaf buffer whose farthest register lies more than 30 um away is moved to the middle of its
+# registers. The tree builder put the buffers of two capture leaves 50 um from their registers, which
+# then saw 121 ps of clock slew at TT against a limit of 60 ps (r10). Dummy loads stay where they are.
+set leaf_reach_limit 30.0
 set moved 0
 foreach net [[block] getNets] {
   if { ![string match clknet* [$net getName]] } {
@@ -31,33 +31,37 @@ foreach net [[block] getNets] {
   set driver ""
   set xs {}
   set ys {}
+  set leaf 1
   foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
     if { [$iterm isOutputSignal] } {
-      set driver [$iterm getInst]
-      continue
+      set driver $inst
+    } elseif { [[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    } elseif { ![string match clkload* [$inst getName]] } {
+      set leaf 0
     }
-    if { [[$iterm getMTerm] getName] ne "CLK" } {
-      set xs {}
-      break
-    }
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
   }
-  if { $driver eq "" || [llength $xs] < 2 } {
+  if { !$leaf || $driver eq "" || [llength $xs] == 0 } {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set reach 0
+  foreach x $xs y $ys {
+    set reach [expr { max($reach, abs($x - $driver_x) + abs($y - $driver_y)) }]
+  }
+  set reach [ord::dbu_to_microns $reach]
+  if { $reach <= $leaf_reach_limit } {
     continue
   }
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
-  set span [ord::dbu_to_microns [expr { [lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] }]]
-  if { $span <= $leaf_span_limit } {
-    continue
-  }
-  set x [expr { ([lindex $xs 0] + [lindex $xs end]) / 2 }]
-  set y [expr { ([lindex $ys 0] + [lindex $ys end]) / 2 }]
-  $driver setLocation $x $y
+  $driver setLocation [expr { ([lindex $xs 0] + [lindex $xs end]) / 2 }] [expr { ([lindex $ys 0] + [lindex $ys end]) / 2 }]
   incr moved
-  puts [format "eco: %s moved to the middle of its %d registers, %.1f um across" [$driver getName] [llength $xs] $span]
+  puts [format "eco: %s moved to the middle of its %d registers, the farthest %.1f um away" \
+    [$driver getName] [llength $xs] $reach]
 }
 puts "eco: $moved clock leaf buffers moved"
 
