@@ -28,7 +28,7 @@ proc save_views { } {
   save_image -resolution $resolution $path/6_final_clocks.png
 
   foreach clock { core tx fab } {
-    save_clocktree_image -width 1600 -height 900 -clock $clock $path/6_final_tree_$clock.png
+    save_clocktree_image -width 1600 -height 900 -scene slow -clock $clock $path/6_final_tree_$clock.png
   }
 }
 

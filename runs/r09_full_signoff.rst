@@ -96,7 +96,7 @@ Failure classes
      - ``repair_design`` with 20% slew and capacitance margins
    * - Clock slew at TT
      - 145 ps on 33 capture write registers (limit 60 ps)
-     - Two leaves of the capture clock gate's tree spread over 51 um, the builder's default cluster diameter
+     - Two leaves of the capture clock gate's tree spread over 51 um, the builder's default cluster diameter (r10 found the registers 50 um from their leaf buffer instead)
      - cluster diameter 25 um
    * - Static IR drop, VSS
      - 3.56% at the coefficient store (limit 3%), VDD 2.89%

@@ -2,22 +2,23 @@
 
 Merganser-OEQ is the observation-path adaptive equalizer of an eight-transmit wideband radio transceiver. It taps the 512-bit transmit bus, keeps the last 256 samples of every channel in its own reference buffer, and runs a two-phase complex sign-error LMS FIR on the selected channel's reference against the observation stream, two complex samples per core cycle. Residuals leave on the north edge every cycle, and configuration and captures travel as packets on the fabric link. The block is one flat level, `merganser_oeq`, in ASAP7 at 1105.92 MHz (SS, 0.63 V, 100 C) with 17 SRAM macros.
 
-![Routed layout, run r08](runs/r08_route.png)
+![Routed layout, run r11](runs/r11_final.png)
 
-The design is routed, filled and streamed to GDS, and the full sign-off run in all three modes ended SIGNOFF FAIL with 22 checks passed (run r09, flow of commit `9c26c3d`), so nothing is signed off. Every failing check stands in `signoff/pending` with its figure and cause, and `runs/r09_full_signoff.rst` lists the failure classes with the fixes that the flow now carries. The RTL is frozen at commit `9cad77a` (see the specification, section *RTL freeze*). Each figure names its run in `runs/runs.rst`.
+The design is routed, filled and streamed to GDS, and the full sign-off in all three modes passes every check but two, so it is not signed off. The figures below are those of run r11 (flow of commit `f462359`), whose database is the one that `make` rebuilds. Setup misses by 19.2 ps at SS on 9 fabric-side endpoints, and 18 pins exceed the 320 ps data slew limit; both stand in `signoff/pending` with their causes, which makes the verdict SIGNOFF OPEN. The run before it (r10, commit `f13b6e2`) met setup and hold in every mode and corner, but had 70 slew misses and clock slew over its limit. The RTL is frozen at commit `9cad77a` (see the specification, section *RTL freeze*). Each figure names its run in `runs/runs.rst`.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Clock 1105.92 MHz (904.2 ps) at SS in wide mode | setup WNS -0.9 ps (3 endpoints, TNS -1.9 ps) in wide at SS; +17.5 ps in narrow at SS | r09 |
-| Hold, 8 ps uncertainty, closes at FF | +7.9 ps in wide and narrow at FF; -12.6 ps at FF and -5.0 ps at SS in shift | r09 |
-| About 48,000 cells | 52,935 synthesized, 48,565 without buffers and ties, TAPS 2 | r09 |
-| Utilization 52%, outline 1.6:1 | 51.4% synthesized, 55.9% routed; die 214.272 x 133.920 um | r09 |
-| SLVT at most 28% of cells | 0.17% | r09 |
-| Two complex samples per core cycle | 2000 residual samples per 1000 core cycles (the locked goal is 2000) | r09 |
-| Skew 80 ps per domain | core 70.9, tx 33.0, fab 29.8 ps, and 71.6 ps across all trees in shift, at SS | r09 |
-| Insertion 380 ps on core, 350 ps on tx (SS) | core 400.7 ps (outside the own check's 5%), tx 335.1 ps | r09 |
-| Signals to M7, M8 and M9 power | signals on M2 to M7, supply pins on M9; 0 router markers, no open or short, DRC clean outside the stock blocks' rule classes | r09 |
-| Static IR drop 3% per rail | VDD 2.89%, VSS 3.56% at the coefficient store, with the workload's activity | r09 |
+| Clock 1105.92 MHz (904.2 ps) at SS | setup -19.2 ps in wide and narrow (9 endpoints, TNS -59.9 ps); +7.4 ps in r10 | r11, r10 |
+| Hold, 8 ps uncertainty, closes at FF | +7.6 ps in wide and narrow at FF, +2.6 ps in shift at FF | r11 |
+| About 48,000 cells | 52,935 synthesized, 48,565 without buffers and ties, TAPS 2 | r11 |
+| Utilization 52%, outline 1.6:1 | 51.4% synthesized, 55.4% routed; die 214.272 x 133.920 um | r11 |
+| SLVT at most 28% of cells | 0.62% | r11 |
+| Two complex samples per core cycle | 2000 residual samples per 1000 core cycles (the locked goal is 2000) | r11 |
+| Skew 80 ps per domain | core 58.9, tx 47.5, fab 31.0 ps, and 58.9 ps across all trees in shift, at SS | r11 |
+| Insertion 380 ps on core, 350 ps on tx (SS) | core 391.5 ps, tx 360.0 ps (the own check allows 5%) | r11 |
+| Clock slew (sign-off's 60 ps at TT) | 46.6 ps | r11 |
+| Signals to M7, M8 and M9 power | signals on M2 to M7, supply pins on M9; 0 router markers, no open or short, DRC clean outside the stock blocks' rule classes | r11 |
+| Static IR drop 3% per rail | VDD 2.61%, VSS 2.40%, with the workload's activity | r11 |
 | Adaptation loop at most 9 cycles | 6 cycles by construction | `doc/plan.rst` |
 | Observation to residual at most 8 cycles | 4 cycles by construction | `doc/plan.rst` |
 
@@ -29,7 +30,7 @@ The test command, which `.ci/run` calls after `scripts/install_deps.sh`, is
 
 It runs the reference model's tests, the unit tests, the testbench through the sign-off command (`signoff run signoff/merganser_oeq.toml --only lock,design,bench,coverage,mutants`), the TAPS 4 simulation, the four-state and rate-switch simulations, the flow through global placement with its checks, the floorplan and scan check on the stitched database, and `signoff run --early` on the placed database. It ends with a line `steps: N passed, M failed`.
 
-`make signoff` rebuilds the flow from a clean `build/flow` to the final database and GDS, runs the whole sign-off (`signoff run signoff/merganser_oeq.toml`), then the project's own checks and simulations, and last the hand-off views. It takes about three hours on 8 threads. The own checks cover what the sign-off command does not measure: skew and insertion per domain, mode and corner (`scripts/clock_tree.tcl`), utilization, outline and the floorplan targets on the final database (`scripts/check_floorplan.tcl`), the SLVT share (`scripts/vt_share.tcl`), the scan shift through every chain of the final netlist (`tests/scan`), the rate switch (`tests/rate_switch`) and the four-state simulation after reset (`tests/xprop`).
+`make signoff` rebuilds the flow from a clean `build/flow` to the final database and GDS, runs the whole sign-off (`signoff run signoff/merganser_oeq.toml`), then the project's own checks and simulations, and last the hand-off views. From the power grid to the GDS, r10 took about two and a half hours on 8 threads, and synthesis comes on top. The own checks cover what the sign-off command does not measure: skew and insertion per domain, mode and corner (`scripts/clock_tree.tcl`), utilization, outline and the floorplan targets on the final database (`scripts/check_floorplan.tcl`), the SLVT share (`scripts/vt_share.tcl`), the scan shift through every chain of the final netlist (`tests/scan`), the rate switch (`tests/rate_switch`) and the four-state simulation after reset (`tests/xprop`).
 
 `make handoff` writes `build/handoff/`: the GDS, the LEF abstract, the netlist, the SPEF, the constraints of each mode as plain SDC, a Liberty timing view for each mode at SS, TT and FF, and the pin order (`merganser_oeq_pins.csv`).
 
@@ -49,19 +50,14 @@ The flow and checks use what the machine image provides: OpenROAD-flow-scripts (
 
 ## Verification status
 
-The testbench's eleven runs pass through the sign-off command, bit-exact against its own model and against the reference model's vectors, with coverage (98.3% of lines, 97.1% of branches) and mutants at their bars, and they pass again on the final netlist (signoff's gatesim, 22 items, r09). Equivalence between the RTL, the synthesized netlist and the final netlist passes with the scan ports held inactive. Six mutants survive, each shown in `runs/r05_mutants.rst` to change nothing that the specification defines at the ports. The scan shift passes through all 16 chains of the final netlist (3,200 bits, 0 wrong, r09). The rate-switch simulation measures a shortest core pulse of 452 ps, and the four-state simulation finds no unknown control output after the resets.
+The testbench's eleven runs pass through the sign-off command, bit-exact against its own model and against the reference model's vectors, with coverage (98.3% of lines, 97.1% of branches) and mutants at their bars, and they pass again on the final netlist (signoff's gatesim, 22 items, r11). Equivalence between the RTL, the synthesized netlist and the final netlist passes with the scan ports held inactive, and so do crossings, LVS, DRC, routing, the power grid, IR drop and the port budgets. Six mutants survive, each shown in `runs/r05_mutants.rst` to change nothing that the specification defines at the ports. The scan shift passes through all 16 chains of the final netlist (3,200 bits, 0 wrong, r11). The rate-switch simulation measures a shortest core pulse of 452 ps, and the four-state simulation finds no unknown control output after the resets.
 
 ## Open
 
-Figures of r09 (flow of commit `9c26c3d`). Every item stands in `signoff/pending`.
+Figures of r11 (flow of commit `f462359`). The first two items stand in `signoff/pending`.
 
-- Setup in wide mode at SS: -0.9 ps on 3 capture FIFO endpoints after the ECO.
-- Hold in shift: -12.6 ps at FF on 45 endpoints (the functional inputs and the write pointer synchronizer), -5.0 ps at SS. The flow repaired hold only in the functional mode.
-- Data slew: 92 pins over 320 ps at SS, worst 412 ps, on long nets repaired against estimated wires.
-- Clock slew at TT: 145 ps (limit 60 ps) on 33 capture write registers, on two tree leaves 51 um wide.
-- Static IR drop on VSS: 3.56% at the coefficient store (limit 3%).
-- The sign-off record (`runs/signoff.csv`) is not written yet.
-- Insertion on `core`: 400.7 ps at SS, 1.7 ps outside the own check's 5% of 380 ps.
+- Setup at SS in wide and narrow: -19.2 ps on 9 FIFO `out_data` endpoints from `fab_out_ready`. The shift-mode hold repair added a 36 ps buffer on that input after the functional setup repair had run. The repairs must run the other way round, which has not been tried yet.
+- Data slew: 18 pins over 320 ps at SS. 12 are FIR inputs on one TIEHI cell that drives 33 loads, because the flow does not spread tie fanout (`repair_tie_fanout` belongs after placement). The others are the power-on reset synchronizer (336 ps) and three `tx_out_data` D pins (up to 344 ps).
 - Six mutants survive that change nothing the specification defines at the ports (r05).
-
-The flow of the later commits carries a fix for each of the first six items (see `runs/r09_full_signoff.rst`), and has not been run to the final database yet.
+- The fakeram and fakeregfile timing views are typical only, so every path through a macro is an estimate, and the macros' power is the specification's figure.
+- A clean `make signoff` was not run in one piece. r10 and r11 were built stage by stage with the same scripts, and r11 reran only the stages from the ECO on.
