@@ -69,6 +69,11 @@ puts "eco: $moved clock leaf buffers moved"
 # (RSZ-0074). The setup margin covers the 8 ps by which sign-off read this repair's result worse (r09).
 global_route -start_incremental
 
+# One tie cell for each load. A TIEHI cell shared by 33 FIR inputs made a constant net across the FIR
+# with 434 ps of slew (r11).
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+
 # Slew and capacitance on the extracted wires, which read up to 36% slower than the global-route
 # estimate that the earlier repairs used (r10)
 repair_design -slew_margin 10 -cap_margin 10
