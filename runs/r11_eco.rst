@@ -1,7 +1,7 @@
 r11: ECO for the last slew misses
 =================================
 
-This run restarted from the r10 routed database (the stages before the ECO were unchanged) with two additions to the ECO. The buffer of every register clock leaf whose farthest register lies more than 30 um away is moved to the middle of its registers, and ``repair_design`` runs on the extracted wires before the sizing repair. The flow is that of commit ``f462359``, and the sign-off ran with ``--record``, so ``runs/signoff.csv`` holds this run's figures.
+This run restarted from the r10 routed database (the stages before the ECO were unchanged) with two additions to the ECO. The buffer of every register clock leaf whose farthest register lies more than 30 um away is moved to the middle of its registers, and ``repair_design`` runs on the extracted wires before the sizing repair. The flow is that of commit ``f462359``, and the sign-off ran with ``--record`` (r12 later recorded over it).
 
 ::
 

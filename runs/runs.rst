@@ -3,7 +3,7 @@ Runs
 
 Every run of the flow that decided something, newest last. Up to r04 timing is at the slow corner (SS, 0.63 V, 100 C) in wide mode with the flow's SDC (904.2 ps, 27.2 ps setup uncertainty, 5% OCV, 10% on the macros' typical views, scan flops in place, ``scan_en`` free) and ideal clocks. From r07 on the clocks are propagated through the built trees, and from r09 on the figures are the sign-off command's, as the worst over all three modes (setup at SS, hold at any corner). Hold is at the fast corner unless the record says otherwise. Figures resting on the fakeram views are estimates, since those views are typical only.
 
-``signoff.csv`` is written by ``signoff run signoff/merganser_oeq.toml --record`` and holds the figures of r11, against which the sign-off's ``record`` check compares later runs.
+``signoff.csv`` is written by ``signoff run signoff/merganser_oeq.toml --record`` and holds the figures of r12, against which the sign-off's ``record`` check compares later runs.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +140,14 @@ Every run of the flow that decided something, newest last. Up to r04 timing is a
      - 15,363 with macros
      - 55.4%
      - `r11_eco.rst`
+   * - r12
+     - ``ce3920c``
+     - ECO on r10, final database, GDS, full sign-off
+     - -17.4
+     - -22.5
+     - +3.4 (shift, FF)
+     - 0
+     - 0 (router and deck)
+     - 15,387 with macros
+     - 55.5%
+     - `r12_eco.rst`
