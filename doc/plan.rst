@@ -608,7 +608,7 @@ Clock trees
      -
      - 80 ps
 
-The 17 macro clock pins of ``core`` (8 buffer reads, 8 captures, the store) are taken off the tree before clock tree synthesis and hung on an early branch afterwards. The macros need 50 ps of hold on every input (typical view, an estimate), and a macro clock that arrives early meets it by skew instead of by thousands of hold buffers. The ``tx`` tree spans the whole core, and its west and east stage columns are balanced to each other. The tx insertion of 350 ps matches the neighbours' flops on the bus. Each tree gets a delay at its root, sized after clock tree synthesis, to reach its target. Skew is counted over registers.
+The 17 macro clock pins of ``core`` (8 buffer reads, 8 captures, the store) are taken off the tree before clock tree synthesis and hung on an early branch afterwards. The macros need 50 ps of hold on every input (typical view, an estimate), and a macro clock that arrives early meets it by skew instead of by thousands of hold buffers. The ``tx`` tree spans the whole core, and its west and east stage columns are balanced to each other. The tx insertion of 350 ps matches the neighbours' flops on the bus. Each tree gets a delay at its root, sized after clock tree synthesis, to reach its target. The last delay cell of a root takes the size and Vt that bring the placement estimate nearest its goal, and the closure stage swaps the Vt of the root delay cells on the routed wires until the mean is within 5 ps of the target. The tolerance is 5 ps because the neighbours' flops on the buses run at the same insertion and the bus interfaces carry 8 ps of hold uncertainty, of which this block takes 5 ps and the neighbour 3 ps. The same swaps on the macro branch's root keep the macros' lead. The ``core`` target is met halfway between the wide and narrow means, which differ only above the rate mux. Skew is counted over registers.
 
 In shift all three trees run from ``clk_scan``. The core tree then lacks the rate mux, and the trees have different targets, so the branches of ``clk_scan`` to the three test muxes are padded until all registers are within 80 ps of each other.
 
@@ -691,6 +691,38 @@ Sizes chosen from the first synthesis
 -------------------------------------
 
 ``TAPS`` may lie between 2 and 4, and is set to the count that comes nearest the 48,000-cell estimate. The first synthesis gave 63,839 cells at 3 taps (58,695 without buffers and ties) and 53,153 at 2 taps (48,574), so this build has 2 taps per phase (run r02). The FIR keeps a fixed part of about 10,000 cells (window, Booth registers, final adders and output registers), so one tap costs about 8,500 cells. The outline above follows from the 2-tap area.
+
+Closure and a repeatable build
+------------------------------
+
+The flow ends in one closure stage on the wires of the last reroute (``flow/closure.sh``). Every change that it makes is a Vt swap, which keeps each cell's footprint and pins, so no wire changes after the reroute and the extraction that the stage times is the one that sign-off reads. The stage first trims the insertion delay of ``core`` and ``tx`` (see *Clock trees*), then repairs hold at FF and setup at SS in every mode, for up to three rounds, and last times every mode at both corners again.
+
+Each session of the stage times one mode at one corner, set up as sign-off sets up its own: that corner's libraries alone, the extraction read before the mode's constraints, and every clock propagated. With both corners in one session the generated ``core`` clock's latency mixes the corners, and ``at_mean_arrival`` picks the register that suits both corners instead of the one nearest the mean at this corner. With the constraints read before the parasitics it picks its register on estimated wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Reason
+   * - Sign-off floor, setup at SS
+     - +10 ps
+     - in every mode
+   * - Sign-off floor, hold at FF
+     - +5 ps
+     - in every mode
+   * - Flow and sign-off difference
+     - at most 3 ps
+     - on the worst 20 setup and hold endpoints of each mode and corner (see the run record of r18)
+   * - Closure target, setup at SS
+     - +15 ps
+     - the floor, the 3 ps difference and 2 ps for the rounding of Vt steps
+   * - Closure target, hold at FF
+     - +10 ps
+     - the same
+
+The build repeats: two builds of one commit give the same DEF after every stage. This holds at 8 threads (``-threads 8`` and ``set_thread_count 8``), with the tools of this machine (OpenROAD 26Q2, Yosys 0.69+post with its ABC, KLayout 0.30.8) and the ASAP7 platform of the flow scripts as installed. Two things make it so. Each net that the flow makes with ``insert_buffer`` has its loads connected again in name order, because ``insert_buffer`` takes its load pins as a set ordered by address. Every OpenROAD stage runs with address randomization off (``setarch -R``), because the tools keep other sets by address too (the clock tree builder's own delay buffers, the resizer's buffers), and with random addresses two runs of one stage could connect or place differently: r14 and r15 connected the two loads of ``clk_core_delay_1`` in the other order, and a clock tree repair placed one hold buffer in the other orientation.
 
 RTL freeze
 ----------

@@ -2,6 +2,13 @@
 
 set clock_domains { core tx fab }
 set delay_cell BUFx4_ASAP7_75t_L
+# The last delay cell of a root may be any of these, whichever lands the mean nearest its target
+set last_delay_cells {}
+foreach size { BUFx2 BUFx3 BUFx4 } {
+  foreach vt { SL L R } {
+    lappend last_delay_cells ${size}_ASAP7_75t_$vt
+  }
+}
 
 proc test_mux { domain } {
   foreach inst [[block] getInsts] {
@@ -83,20 +90,78 @@ proc scan_arrival_by_domain { } {
   return [dict map {domain sum} $sums { expr { $sum / [dict get $counts $domain] } }]
 }
 
+# Extraction of the routed wires. It gives the same resistances and capacitances as sign-off's own:
+# the SPEFs of r17's final database differ only in the hierarchy divider and the escaping of names
+# (runs/r18_correlation.rst).
+proc extract_routed { spef } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::asap7_dir/rcx_patterns.rules
+  write_spef $spef
+}
+
+# insert_buffer takes its load pins as a set ordered by address, so the new net lists its loads in an
+# order that can change from run to run: r14 and r15 connected the two loads of clk_core_delay_1 in
+# the other order, and every stage after the tree differed. Each net that a stage makes by
+# insert_buffer gets its loads connected again in name order.
+proc sort_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
+    }
+  }
+  set loads [lsort -index 0 $loads]
+  foreach load $loads {
+    [lindex $load 1] disconnect
+  }
+  foreach load $loads {
+    [lindex $load 1] connect $net
+  }
+}
+
+# The argument is what insert_buffer returns, which names the buffer with a number appended
+proc sort_loads_of { buffer } {
+  if { $buffer eq "" || $buffer eq "NULL" } {
+    error "insert_buffer returned no buffer"
+  }
+  sort_loads [[[sta::sta_to_db_inst $buffer] getFirstOutput] getNet]
+}
+
 # Delay cells in front of the load pins until the measure reaches the target at the slow corner. It
 # stops where one more cell would overshoot by more than it gains.
 proc pad_delay { name load_pins location target measure } {
   set value [eval $measure]
   set step 20.0
   set count 0
+  set last ""
   while { $target - $value > $step / 2 } {
-    insert_buffer -load_pins $load_pins -buffer_cell $::delay_cell -location $location \
-      -buffer_name ${name}_$count -net_name ${name}_$count
+    set last [insert_buffer -load_pins $load_pins -buffer_cell $::delay_cell -location $location \
+      -buffer_name ${name}_$count -net_name ${name}_$count]
+    sort_loads_of $last
     estimate_parasitics -placement
     set next [eval $measure]
     set step [expr { max($next - $value, 1.0) }]
     set value $next
     incr count
+  }
+
+  # One cell is a step of about 20 ps, which left the core root 12.6 ps over its goal (r17). The last
+  # cell takes the size and Vt that bring the mean nearest the target.
+  if { $last ne "" } {
+    set best [list $::delay_cell $value]
+    foreach cell $::last_delay_cells {
+      replace_cell $last $cell
+      estimate_parasitics -placement
+      set trial [eval $measure]
+      if { abs($trial - $target) < abs([lindex $best 1] - $target) } {
+        set best [list $cell $trial]
+      }
+    }
+    replace_cell $last [lindex $best 0]
+    estimate_parasitics -placement
+    set value [eval $measure]
+    puts [format "clock tree: last delay cell of %s is %s, %.1f ps from the target" $name [lindex $best 0] \
+      [expr { $value - $target }]]
   }
   return [list $count $value]
 }

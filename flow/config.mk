@@ -80,11 +80,13 @@ export PDN_MACRO_M5_PITCH = 2.16
 export PDN_MACRO_M6_PITCH = 2.16
 export PDN_MACRO_M7_PITCH = 4.32
 
-# Clock trees. The root delays aim at the placement estimate, which read 14 ps under the routed mean
-# on core and 10 ps over it on tx (r09), so the goals sit that far from the 380 and 350 ps targets.
+# Clock trees. The root delays aim at the placement estimate, which read 14 and 13 ps under the routed
+# mean on core (r09, r17), and 10 ps over and 5 ps under it on tx (r09, r17). The goals sit by the
+# mean of those offsets from the 380 and 350 ps targets; the last stage trims the rest on the routed
+# wires (flow/closure.tcl).
 export CTS_CLUSTER_DIAMETER = 25
-export CORE_LATENCY_GOAL = 366
-export TX_LATENCY_GOAL = 360
+export CORE_LATENCY_GOAL = 367
+export TX_LATENCY_GOAL = 352
 
 # The macro branches arrive this much ahead of the registers' mean, ps at SS. At FF the
 # lead shrinks to about 65 ps, which covers the macros' 50 ps hold and 8 ps of uncertainty.
@@ -100,6 +102,9 @@ export UPPER_LAYER_ADJUSTMENT = 0.12
 # decap cells are left out, because added after routing they can break the spacing to wires.
 export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
-# Setup margin of the last repair by Vt swaps on the rerouted wires, ps. Sign-off read the routed
-# fab_out_ready paths 12 ps worse than the flow's own final report did (r12: -17.4 against -5.4 ps).
-export VT_SETUP_MARGIN = 20
+# The closure stage on the rerouted wires (flow/closure.sh): its repair targets are sign-off's floors
+# of +10 ps setup at SS and +5 ps hold at FF, each with 5 ps more for the difference between the
+# flow's timing and sign-off's, which is at most 3 ps on the worst paths (runs/r18_correlation.rst).
+export CLOSE_ROUNDS = 3
+export CLOSE_SETUP_MARGIN = 15
+export CLOSE_HOLD_MARGIN = 10

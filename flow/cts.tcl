@@ -17,9 +17,10 @@ foreach port { clk_tx clk_fab } {
   }
   set loads [net_loads $net]
   set pin_box [[lindex [[[block] findBTerm $port] getBPins] 0] getBBox]
-  insert_buffer -load_pins $loads -buffer_cell BUFx12_ASAP7_75t_L \
+  set buffer [insert_buffer -load_pins $loads -buffer_cell BUFx12_ASAP7_75t_L \
     -location [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns [$pin_box yMin]]] \
-    -buffer_name ${port}_buffer -net_name ${port}_buffered
+    -buffer_name ${port}_buffer -net_name ${port}_buffered]
+  sort_loads_of $buffer
 }
 
 # Macro clock pins off the tree. The builder would balance them with the flops, and their 50 ps

@@ -1,17 +1,17 @@
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage $flow_dir/5_2_route.odb
+load_stage $flow_dir/5_2_route.odb 0
 source flow/clock_tools.tcl
-set_propagated_clock [all_clocks]
 set reports $flow_dir/reports
 
-# Timing on the routed wires, both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
-write_spef $flow_dir/5_3_eco_before.spef
+# Timing on the routed wires, both corners. The constraints are read after the parasitics, as
+# sign-off reads them, so that at_mean_arrival picks its reference registers on the extracted wires.
+extract_routed $flow_dir/5_3_eco_before.spef
 foreach corner { slow fast } {
   read_spef -corner $corner $flow_dir/5_3_eco_before.spef
 }
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 puts [format "eco: routed worst setup slack %.1f ps, hold %.1f ps" [to_ps $setup_slack] [to_ps $hold_slack]]
@@ -120,8 +120,8 @@ dict for { net loads } $slow_loads {
   set x [ord::dbu_to_microns [expr { round(($driver_x + $load_x) / 2) }]]
   set y [ord::dbu_to_microns [expr { round(($driver_y + $load_y) / 2) }]]
   set net_args [expr { [llength $loads] > 1 ? [list -net [get_nets $net]] : {} }]
-  insert_buffer {*}$net_args -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
-    -buffer_name slew_split_$split -net_name slew_split_net_$split
+  sort_loads_of [insert_buffer {*}$net_args -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+    -location [list $x $y] -buffer_name slew_split_$split -net_name slew_split_net_$split]
   incr split
 }
 puts "eco: $split nets with slow loads on their extracted wires split by a buffer"

@@ -1,6 +1,6 @@
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage $flow_dir/5_6_vt.odb
+load_stage $flow_dir/5_6_closure.odb
 
 # Fill every row gap, with the filler of each Vt; taps stay
 filler_placement $::env(FILL_CELLS)
@@ -31,3 +31,8 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical_only $flow_dir/6_final.v
+
+# One extraction of the final wires for the reports and the hand-off, made last because the extractor
+# drops the router's patches from the database in memory
+source flow/clock_tools.tcl
+extract_routed $flow_dir/6_final.spef

@@ -6,11 +6,17 @@ include flow/config.mk
 FLOW_DIR  = build/flow
 FLOW_LOGS = $(FLOW_DIR)/logs
 ORFS_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_NICKNAME)/base
-OPENROAD_RUN = openroad -no_init -no_splash -exit -threads 8
+# Address randomisation off: the tools keep some sets ordered by address (insert_buffer's load pins,
+# for one), and with random addresses two runs of one stage on one database can differ
+OPENROAD_RUN = setarch $(shell uname -m) -R openroad -no_init -no_splash -exit -threads 8
 STAGE = flow/stage.sh
 export FLOW_DIR
 HANDOFF_DIR = build/handoff
 export HANDOFF_DIR
+
+# The sign-off constraints of each mode
+MODE_SDCS = constraints/merganser_oeq_wide.sdc constraints/merganser_oeq_narrow.sdc constraints/merganser_oeq_shift.sdc \
+  constraints/merganser_oeq_common.tcl constraints/merganser_oeq_functional.tcl
 
 # Settings that each stage depends on
 SYNTH_SETTINGS = $(addprefix -v ,DESIGN_NAME VERILOG_FILES ADDITIONAL_LIBS ADDITIONAL_LEFS SYNTH_HDL_FRONTEND \
@@ -100,20 +106,19 @@ eco: route
 	@$(STAGE) $(FLOW_DIR)/5_5_reroute.odb $(FLOW_LOGS)/5_5_reroute.log $(STAGE_SETTINGS) \
 	  $(FLOW_DIR)/5_4_shift.odb $(FLOW_SDC) flow/reroute.tcl -- \
 	  $(OPENROAD_RUN) flow/reroute.tcl
-	@$(STAGE) $(FLOW_DIR)/5_6_vt.odb $(FLOW_LOGS)/5_6_vt.log $(STAGE_SETTINGS) -v VT_SETUP_MARGIN \
-	  $(FLOW_DIR)/5_5_reroute.odb $(FLOW_SDC) flow/vt_plan.tcl flow/vt_apply.tcl flow/clock_tools.tcl -- \
-	  sh -c '$(OPENROAD_RUN) flow/vt_plan.tcl && $(OPENROAD_RUN) flow/vt_apply.tcl'
+	@$(STAGE) $(FLOW_DIR)/5_6_closure.odb $(FLOW_LOGS)/5_6_closure.log $(STAGE_SETTINGS) \
+	  -v CLOSE_ROUNDS -v CLOSE_SETUP_MARGIN -v CLOSE_HOLD_MARGIN $(FLOW_DIR)/5_5_reroute.odb $(MODE_SDCS) \
+	  flow/closure.sh flow/closure_lib.tcl flow/closure_session.tcl flow/closure_apply.tcl flow/closure_extract.tcl \
+	  flow/clock_tools.tcl -- \
+	  bash flow/closure.sh $(OPENROAD_RUN)
 
 final: eco
 	@$(STAGE) $(FLOW_DIR)/6_final.odb $(FLOW_LOGS)/6_fill.log $(STAGE_SETTINGS) -v FILL_CELLS \
-	  $(FLOW_DIR)/5_6_vt.odb flow/fill.tcl -- \
+	  $(FLOW_DIR)/5_6_closure.odb flow/fill.tcl flow/clock_tools.tcl -- \
 	  $(OPENROAD_RUN) flow/fill.tcl
-	@for corner in slow fast; do \
-	  REPORT_CORNER=$$corner $(STAGE) $(FLOW_DIR)/reports/6_final_$${corner}_summary.rpt \
-	    $(FLOW_LOGS)/6_report_$$corner.log $(STAGE_SETTINGS) -v REPORT_CORNER \
-	    $(FLOW_DIR)/6_final.odb $(FLOW_SDC) flow/final_report.tcl flow/clock_tools.tcl -- \
-	    $(OPENROAD_RUN) flow/final_report.tcl || exit 1; \
-	done
+	@STAGE_INPUTS="$(STAGE_SETTINGS) $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(MODE_SDCS) \
+	  flow/final_report.tcl flow/final_reports.sh flow/closure_lib.tcl flow/clock_tools.tcl" \
+	  bash flow/final_reports.sh $(OPENROAD_RUN) flow/final_report.tcl
 
 gds: final
 	@$(STAGE) $(FLOW_DIR)/6_final.gds $(FLOW_LOGS)/6_gds.log -v GDS_ALLOW_EMPTY -v ADDITIONAL_LEFS \
@@ -125,7 +130,7 @@ handoff: gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/merganser_oeq.gds
 	cp $(FLOW_DIR)/6_final.v $(HANDOFF_DIR)/merganser_oeq.v
-	cp $(FLOW_DIR)/6_final_slow.spef $(HANDOFF_DIR)/merganser_oeq.spef
+	cp $(FLOW_DIR)/6_final.spef $(HANDOFF_DIR)/merganser_oeq.spef
 	$(OPENROAD_RUN) flow/handoff.tcl > $(FLOW_LOGS)/handoff.log 2>&1
 	@for corner in SS TT FF; do \
 	  for mode in wide narrow shift; do \

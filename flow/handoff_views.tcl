@@ -13,9 +13,11 @@ foreach lib $::env([dict get { SS SLOW_LIB_FILES TT TYPICAL_LIB_FILES FF FAST_LI
 }
 read_db $flow_dir/6_final.odb
 source $asap7_dir/setRC.tcl
+# Parasitics before the constraints, as sign-off reads them, so that at_mean_arrival picks its
+# reference registers on the extracted wires
+read_spef $flow_dir/6_final.spef
 read_sdc constraints/merganser_oeq_$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef $flow_dir/6_final_slow.spef
 
 # The constraints as plain SDC, for the integrator's timer
 if { $corner eq "SS" } {

@@ -10,18 +10,17 @@ foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
 read_db $flow_dir/5_3_eco.odb
-read_sdc $::env(FLOW_SDC)
 source $asap7_dir/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_LIST)
 source flow/clock_tools.tcl
-set_propagated_clock [all_clocks]
 set reports $flow_dir/reports
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
-write_spef $flow_dir/5_3_hold_before.spef
+# Parasitics before the constraints, as sign-off reads them (flow/eco.tcl)
+extract_routed $flow_dir/5_3_hold_before.spef
 read_spef $flow_dir/5_3_hold_before.spef
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 puts [format "hold: worst hold slack %.1f ps at the fast corner" [to_ps [sta::worst_slack_cmd min]]]
 
 # The margin covers the reroute, which moves every wire after this stage

@@ -42,7 +42,9 @@ foreach domain { core tx } {
       set buffer [odb::dbInst_create [block] [$db findMaster BUFx12_ASAP7_75t_SL] clk_${domain}_macro_$name]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create [block] clk_${domain}_macro_$name]
+      # The net must not share the buffer's name: the parasitics reader then takes the net's nodes for
+      # pins of the buffer and drops them (STA-1652 on every macro clock net until r17)
+      set net [odb::dbNet_create [block] clk_${domain}_macro_${name}_net]
       $net setSigType CLOCK
       [$buffer findITerm Y] connect $net
       $iterm disconnect

@@ -226,7 +226,8 @@ close $report
 
 # Ties that no longer drive anything
 set removed 0
-foreach tie [lsort -unique $freed_ties] {
+# By name: the handles are addresses, whose order changes from run to run
+foreach tie [lsort -unique -command { apply {{a b} { string compare [$a getName] [$b getName] }} } $freed_ties] {
   set net [[$tie findITerm [expr { [string match TIEHI* [[$tie getMaster] getName]] ? "H" : "L" }]] getNet]
   if { $net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
     odb::dbInst_destroy $tie

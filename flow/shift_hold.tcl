@@ -3,21 +3,22 @@
 source flow/common.tcl
 set ::clock_tree_built 1
 load_stage $flow_dir/5_3_hold.odb 0
-read_sdc constraints/merganser_oeq_shift.sdc
 source flow/clock_tools.tcl
-set_propagated_clock [all_clocks]
 set reports $flow_dir/reports
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
-write_spef $flow_dir/5_4_shift_before.spef
+# Parasitics before the constraints, as sign-off reads them (flow/eco.tcl)
+extract_routed $flow_dir/5_4_shift_before.spef
 foreach corner { slow fast } {
   read_spef -corner $corner $flow_dir/5_4_shift_before.spef
 }
+read_sdc constraints/merganser_oeq_shift.sdc
+set_propagated_clock [all_clocks]
 puts [format "shift: worst hold slack %.1f ps" [to_ps [sta::worst_slack_cmd min]]]
 
+# The margin covers the reroute after this stage, which took the obs_data inputs from the 5 ps
+# repaired here to +2.6 ps at sign-off (r17)
 global_route -start_incremental
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_4_shift_congestion.rpt
 

@@ -7,9 +7,10 @@ set out_dir [expr { [info exists ::env(CLOCK_OUT)] ? $::env(CLOCK_OUT) : "build/
 set max_skew 80.0
 set insertion_target { core 380.0 tx 350.0 }
 
-# Insertion is held to 5% of its target, the derate that sign-off puts on the same clock path, so a
-# smaller difference is within the variation that timing already covers
-set insertion_tolerance 0.05
+# Insertion is held within 5 ps of its target, the specification's tolerance (Clock trees): the
+# neighbours' flops on the buses sit at the same insertion, and the 5 ps is this block's share of the
+# 8 ps hold uncertainty that the bus interfaces carry
+set insertion_tolerance 5.0
 
 set modes { wide narrow shift }
 set tree_ok 1
@@ -99,7 +100,7 @@ foreach key [lsort [dict keys $latencies]] {
       dict set insertion_ok $item 1
       dict set worst_insertion $item {0 {}}
     }
-    if { abs($off) > $insertion_tolerance * $target } {
+    if { abs($off) > $insertion_tolerance } {
       dict set insertion_ok $item 0
     }
     if { abs($off) >= abs([lindex [dict get $worst_insertion $item] 0]) } {
@@ -119,8 +120,8 @@ dict for {clock target} $insertion_target {
     continue
   }
   lassign [dict get $worst_insertion $item] off where
-  result [dict get $insertion_ok $item] $item [format "%s, target %.0f ps within %.0f%%, %+.1f ps off" \
-    $where $target [expr { 100 * $insertion_tolerance }] $off]
+  result [dict get $insertion_ok $item] $item [format "%s, target %.0f ps within %.0f ps, %+.1f ps off" \
+    $where $target $insertion_tolerance $off]
 }
 foreach clock { core tx fab } {
   if { ![dict exists $skew_ok skew_$clock] } {

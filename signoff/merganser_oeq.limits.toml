@@ -133,3 +133,10 @@ load_ff = 4
 [[goal]]
 figure = "bench_samples_per_kcycle"
 min = 2000
+
+# Outline at RTL freeze: 52% utilization of the synthesized cells and macros (6,529 + 7,933 um2) gives
+# a core of 27,811 um2 at 1.6:1, rounded to whole rows and sites and with its margin a die of
+# 214.272 x 133.92 um
+[[goal]]
+figure = "die_area_um2"
+max = 28700
