@@ -7,7 +7,7 @@ OWN_RUN = openroad -no_init -no_splash -exit -threads 4
 FINAL_DB = $(FLOW_DIR)/6_final.odb
 FINAL_NETLIST = $(FLOW_DIR)/6_final.v
 
-.PHONY: signoff own-checks own-sims own-clock own-slvt own-scan own-floorplan own-xprop own-rate-switch
+.PHONY: signoff correlation stage-checksums own-checks own-sims own-clock own-slvt own-scan own-floorplan own-xprop own-rate-switch
 
 # A clean rebuild: the flow's outputs go first, and final is followed by gds because sign-off reads
 # the GDS. Every check runs even when an earlier one fails, so one run lists all the next work.
@@ -16,7 +16,7 @@ signoff:
 	$(MAKE) --no-print-directory final gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory -k own-checks own-sims || status=1; \
+	$(MAKE) --no-print-directory -k own-checks own-sims correlation || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
@@ -52,6 +52,16 @@ own-floorplan:
 
 own-scan:
 	NETLIST=$(FINAL_NETLIST) bash tests/scan/run.sh
+
+# The flow's final timing against sign-off's, endpoint by endpoint (not a sign-off check: it measures
+# how far the flow's own repair targets can trust the flow's timer)
+correlation:
+	@mkdir -p $(OWN_DIR)
+	python3 scripts/correlate.py --out $(OWN_DIR)/correlation.txt
+
+# DEF checksums of every saved stage, to compare two builds
+stage-checksums:
+	bash scripts/stage_checksums.sh $(FLOW_DIR)
 
 # Simulations of the RTL
 own-sims: own-xprop own-rate-switch
