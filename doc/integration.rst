@@ -17,17 +17,17 @@ Hand-off views
    * - LEF
      - the abstract, with the signal pins at the edges on M4 to M7 and the supply pins on M9
    * - Liberty
-     - one timing model per mode (wide, narrow, shift), each at SS and FF
+     - one timing model per mode (wide, narrow, shift), each at SS, TT and FF, written one corner a session
    * - SDC
      - one file per mode (wide, narrow, shift) with the clocks, port budgets and crossing bounds of the block
    * - Netlist
      - the final Verilog netlist of the routed database, with the scan chains stitched
    * - SPEF
-     - parasitics of the routed database at each corner
+     - parasitics of the routed database (one extraction; the kit has one set of rules for every corner)
    * - Pin order
      - each port with its edge, layer and position, in the order in which it is placed
 
-The Makefile writes all views from the routed database. The routed database is not built yet, so none of these views is available today. Until the chains are stitched, ``scan_out`` is tied low in the netlist.
+``make handoff`` writes all views from the routed database; run r19 wrote them from the release build. The netlist carries the 16 stitched scan chains. One extraction serves every corner, because the kit has one set of extraction rules; the timing views apply each corner's libraries to it.
 
 Clocks and resets
 -----------------
@@ -58,7 +58,7 @@ Both converter clocks must run in wide and in narrow mode. The rate control runs
 
 The clocks must run while a reset is asserted, because the block's flops take a synchronous reset from a synchronizer in each domain. Each of ``rst_obs_n``, ``rst_tx_n`` and ``rst_fab_n`` must be held low for at least 20 ns. The resets can be asserted in any order and at any time, alone or together. What each one clears is listed in *Merganser-OEQ interface*, section *Resets*.
 
-At the slow corner the ``core`` tree has an insertion delay of 380 ps from the converter clock pins, through the rate mux, and the ``tx`` tree 350 ps from ``clk_tx``, which matches the neighbours' flops on the transmit bus. Skew within each tree is at most 80 ps.
+At the slow corner the ``core`` tree has an insertion delay of 380 ps from the converter clock pins, through the rate mux, and the ``tx`` tree 350 ps from ``clk_tx``, which matches the neighbours' flops on the transmit bus, each within 5 ps (r19: core 380.4 ps in wide and 379.0 ps in narrow, tx 350.4 ps). Skew within each tree is at most 80 ps.
 
 Port budgets
 ------------

@@ -714,7 +714,7 @@ Each session of the stage times one mode at one corner, set up as sign-off sets 
      - in every mode
    * - Flow and sign-off difference
      - at most 3 ps
-     - on the worst 20 setup and hold endpoints of each mode and corner (see the run record of r18)
+     - on the worst 20 setup and hold endpoints of each mode and corner, held by ``make correlation``; measured under 0.05 ps on r17's database (run r18) and on the release run (r19)
    * - Closure target, setup at SS
      - +15 ps
      - the floor, the 3 ps difference and 2 ps for the rounding of Vt steps

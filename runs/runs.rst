@@ -3,7 +3,7 @@ Runs
 
 Every run of the flow that decided something, newest last. Up to r04 timing is at the slow corner (SS, 0.63 V, 100 C) in wide mode with the flow's SDC (904.2 ps, 27.2 ps setup uncertainty, 5% OCV, 10% on the macros' typical views, scan flops in place, ``scan_en`` free) and ideal clocks. From r07 on the clocks are propagated through the built trees, and from r09 on the figures are the sign-off command's, as the worst over all three modes (setup at SS, hold at any corner). Hold is at the fast corner unless the record says otherwise. Figures resting on the fakeram views are estimates, since those views are typical only.
 
-``signoff.csv`` is written by ``signoff run signoff/merganser_oeq.toml --record`` and holds the figures of r17 (a second sign-off run on its database, with ``--record``, which gave SIGNOFF PASS again), against which the sign-off's ``record`` check compares later runs.
+``signoff.csv`` is written by ``signoff run signoff/merganser_oeq.toml --record`` and holds the figures of r19 (a second sign-off run on the release run's database, with ``--record``), against which the sign-off's ``record`` check compares later runs.
 
 .. list-table::
    :header-rows: 1
@@ -206,3 +206,25 @@ Every run of the flow that decided something, newest last. Up to r04 timing is a
      - 15,532 with macros
      - 55.57%
      - `r17_clean_rebuild.rst`
+   * - r18
+     - ``e18f6b3``
+     - r17's database timed again by the new final report: agrees with sign-off to 0.05 ps
+     - +10.3
+     - 0
+     - +2.6 (shift, FF)
+     -
+     -
+     -
+     -
+     - `r18_correlation.rst`
+   * - r19
+     - ``e18f6b3``
+     - two builds from an empty ``build/``, identical DEFs at all 18 stages; ``make signoff`` from a clean clone beside the lock: SIGNOFF PASS
+     - +16.4
+     - 0
+     - +10.3 (every mode, FF)
+     - 0
+     - 0 (router and deck)
+     - 15,402 with macros
+     - 55.57%
+     - `r19_release.rst`
