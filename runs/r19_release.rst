@@ -87,7 +87,7 @@ The parasitics that the global route estimates were written for B's ``5_1_grt`` 
    signal, 3 to 10 fF              4575 nets  capacitance x0.996 (median x0.994)  resistance x0.903
    signal, 10 to more fF           2664 nets  capacitance x1.055 (median x1.060)  resistance x0.926
 
-The estimate is 20% high on the clock nets, about 6% low on the capacitance of long signal nets and 7 to 10% high on their resistance, and far too high on the 48,000 short nets under 1 fF. r17's database gave the same ratios to within a point. The calibration itself (per layer, and apart for clock and signal wires) was not made in this session, because it changes every stage from placement on and so needs a further pair of builds. The script ``spef_compare.py`` was seen to fail: given files without nets it stopped with ``no net in /dev/null`` and exit 1.
+The estimate is 20% high on the clock nets, about 6% low on the capacitance of long signal nets and 7 to 10% high on their resistance, and far too high on the 48,000 short nets under 1 fF. r17's database gave the same ratios to within a point. A scale by layer class built from these ratios moved setup by a few picoseconds only, against a 100 ps loss on the extracted wires (r20), so no calibration was put into the flow. The script ``spef_compare.py`` was seen to fail: given files without nets it stopped with ``no net in /dev/null`` and exit 1.
 
 Sign-off of the release run (A)
 -------------------------------

@@ -228,3 +228,14 @@ Every run of the flow that decided something, newest last. Up to r04 timing is a
      - 15,402 with macros
      - 55.57%
      - `r19_release.rst`
+   * - r20
+     - ``e18f6b3``
+     - r19's first detailed route timed on scaled estimates and on its extraction
+     - -88.5 (extracted), +11.3 (estimate)
+     - -3,937.6 (extracted)
+     - -38.9
+     -
+     -
+     -
+     -
+     - `r20_estimate_trial.rst`

@@ -43,7 +43,7 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make r
 
 ## Tools
 
-The flow and checks use what the machine image provides: OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform and the fakeram and fakeregfile macros, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with pytest (installed by `scripts/install_deps.sh` where missing), and the sign-off command `signoff`, which is the project's sign-off. Only SIGNOFF PASS counts as signed off.
+The flow and checks use what the machine image provides: OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform and the fakeram and fakeregfile macros, OpenROAD (run through `setarch -R` from util-linux), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with pytest (installed by `scripts/install_deps.sh` where missing), and the sign-off command `signoff`, which is the project's sign-off. Only SIGNOFF PASS counts as signed off.
 
 ## Documents
 
@@ -61,7 +61,7 @@ The testbench's eleven runs pass through the sign-off command, bit-exact against
 
 Figures of r19 (commit `e18f6b3`) unless a run is named. `signoff/pending` has no row.
 
-- The parasitics that placement and global routing use are not calibrated against the extraction. The global route's estimate reads the clock nets 20% high, the capacitance of long signal nets about 6% low and their resistance 7 to 10% high (r19), and setup moves from -3.1 ps at the global route to -88.5 ps on the extracted wires, which the ECO and the closure stage then recover. A calibration changes every stage from placement on and needs another pair of builds; it was not made.
+- Repair before routing does not see the wires that routing builds. Setup falls from +11.3 ps on the global route's estimate to -88.5 ps on the extracted wires of the same route (r20). A scale per layer moves it by a few picoseconds; the loss sits on the long nets of the capture band, which extract 20 to 37% more capacitance than estimated in their dense channels. A derate on nets through congested global-route cells was not tried. The ECO and the closure stage recover the loss on the extracted wires, so each post-route stage still earns its place (r19).
 - Clock slew at TT is 57.3 ps at `u_capture/ram_enable[0]`, against sign-off's 60 ps (r17: 48.2 ps). Nothing in the flow aims at clock slew after the ECO's leaf buffer moves.
 - The build repeats at 8 threads with address randomization off, on this machine's tool versions. Another thread count, another OpenROAD build or another machine kind was not tried. Before the fix a stage's run on one database repeated in two trials, so the repeat of two builds (r19) shows the fix works here, not that the old flow could never repeat.
 - The `duplicates` tool pairs the hold and setup steps of a closure round in `flow/closure.sh`, the macro clock arrival in `flow/closure_lib.tcl` with `flow/clock_tools.tcl`, and the cell count by kind in `flow/final_report.tcl` with `flow/synth_report.tcl`. Merging them would change stage inputs after the release run, so it was left. The extraction preamble shared by `flow/hold_fast.tcl`, `flow/eco.tcl` and `flow/shift_hold.tcl` is now one procedure (`extract_routed`).
