@@ -27,7 +27,9 @@ Hand-off views
    * - Pin order
      - each port with its edge, layer and position, in the order in which it is placed
 
-``make handoff`` writes all views from the routed database; run r19 wrote them from the release build. The netlist carries the 16 stitched scan chains. One extraction serves every corner, because the kit has one set of extraction rules; the timing views apply each corner's libraries to it.
+``make handoff`` writes all views from the routed database; run r19 wrote them from its build of commit ``e18f6b3``. The netlist carries the 16 stitched scan chains. One extraction serves every corner, because the kit has one set of extraction rules; the timing views apply each corner's libraries to it.
+
+Each Liberty model is written by ``write_timing_model`` in an OpenROAD session of its own for one mode at one corner (``flow/handoff_views.tcl``): that corner's libraries, the routed database, the extraction read before the mode's constraints, and every clock propagated, so the clock insertion of each tree is inside the model's arcs. With several corners in one session the fast model would take the slow clock-to-output. The model leaves out three things. The inputs have no driving cell, because the model starts at the pins and the top adds its own driver. The generated ``core`` clock is removed before the model is written, because the model writer finds no arcs behind a generated clock; its master, ``obs_a`` in wide mode and ``obs_b`` in narrow mode, reaches the core registers through the rate mux that the mode's case analysis sets. And the macros inside have typical views only, which the block's timing derates by 10%; every arc through a macro is an estimate. The models were not timed against the port budgets in a session of their own yet.
 
 Clocks and resets
 -----------------
@@ -58,7 +60,49 @@ Both converter clocks must run in wide and in narrow mode. The rate control runs
 
 The clocks must run while a reset is asserted, because the block's flops take a synchronous reset from a synchronizer in each domain. Each of ``rst_obs_n``, ``rst_tx_n`` and ``rst_fab_n`` must be held low for at least 20 ns. The resets can be asserted in any order and at any time, alone or together. What each one clears is listed in *Merganser-OEQ interface*, section *Resets*.
 
-At the slow corner the ``core`` tree has an insertion delay of 380 ps from the converter clock pins, through the rate mux, and the ``tx`` tree 350 ps from ``clk_tx``, which matches the neighbours' flops on the transmit bus, each within 5 ps (r19: core 380.4 ps in wide and 379.0 ps in narrow, tx 350.4 ps). Skew within each tree is at most 80 ps.
+At the slow corner the ``core`` tree has an insertion delay of 380 ps from the converter clock pins, through the rate mux, and the ``tx`` tree 350 ps from ``clk_tx``, which matches the neighbours' flops on the transmit bus, each within 5 ps. Skew within each tree is at most 80 ps. Measured on the release build (r19), as the mean late arrival at the registers without derates, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Mode
+     - Mean at SS
+     - Mean at TT
+     - Mean at FF
+     - Skew at SS
+   * - ``core``
+     - wide
+     - 380.4
+     - 287.2
+     - 235.1
+     - 53.2
+   * - ``core``
+     - narrow
+     - 379.0
+     - 286.2
+     - 234.2
+     - 53.2
+   * - ``tx``
+     - wide and narrow
+     - 350.4
+     - 272.4
+     - 227.8
+     - 51.1
+   * - ``fab``
+     - wide and narrow
+     - 323.0
+     - 242.8
+     - 196.4
+     - 43.6
+   * - all three, on ``clk_scan``
+     - shift
+     - 368.9
+     - 280.6
+     - 231.2
+     - 57.5
+
+The macros of ``core`` and ``tx`` are clocked ahead of their tree's registers on branches of their own, 89 ps and 109 ps at SS in wide mode (r19), so that the macros' hold is met by the clock.
 
 Port budgets
 ------------
@@ -117,4 +161,4 @@ The reset synchronizers and the converter-side flops of the rate control are not
 Power
 -----
 
-The supply pins, ``VDD`` and ``VSS``, are straps on M9 across the whole block. M8 and M9 carry only power, and signals inside the block stop at M7. The block's own static drop from its M9 pins to the cells stays within 3% of 0.63 V (18.9 mV) per rail, so the drop of the chip's grid above those pins must be budgeted separately. The sign-off power analysis of the routed database (run r16), with the activity of the testbench's workload run, gives 169.1 mW in wide mode at TT. The planning estimate had been about 87 mW. The macros' share rests on their typical-only views, and glitch power is left out because the activity comes from a run without cell delays.
+The supply pins, ``VDD`` and ``VSS``, are straps on M9 across the whole block. M8 and M9 carry only power, and signals inside the block stop at M7. The block's own static drop from its M9 pins to the cells stays within 3% of 0.63 V (18.9 mV) per rail: 2.62% on VDD and 2.40% on VSS in the release build (r19), with ideal supplies at the pins, so the drop of the chip's grid above those pins must be budgeted separately. The sign-off power analysis of the release build (r19), with the activity of the testbench's workload run, gives 169.1 mW in wide mode at TT, of which the macros take 133.6 mW and leakage 2.3 mW. The planning estimate had been about 87 mW. The macros' share rests on their typical-only views, and glitch power is left out because the activity comes from a run without cell delays.

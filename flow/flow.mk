@@ -148,6 +148,7 @@ handoff: gds
 final-images: final
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/layout_images.tcl > $(FLOW_LOGS)/images_6_final.log 2>&1
 	convert $(FLOW_DIR)/6_final.png -resize 900x -colors 128 $(FLOW_DIR)/6_final_small.png
+	convert $(FLOW_DIR)/6_final_floorplan.png -resize 900x -colors 64 $(FLOW_DIR)/6_final_floorplan_small.png
 
 flow-images:
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/images.tcl > $(FLOW_LOGS)/images_$(IMAGE_STAGE).log 2>&1

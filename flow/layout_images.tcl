@@ -27,6 +27,19 @@ proc save_views { } {
   gui::set_display_controls "Nets/Clock" visible true
   save_image -resolution $resolution $path/6_final_clocks.png
 
+  # Floorplan: macros, placed cells and the top supply straps (M8, M9), without signal or clock
+  # wires and without the lower grid, which would hide the cells
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Nets/Power" visible true
+  gui::set_display_controls "Nets/Ground" visible true
+  foreach layer { M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7 } {
+    gui::set_display_controls "Layers/$layer" visible false
+  }
+  foreach layer { M8 M9 V8 } {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  save_image -resolution $resolution $path/6_final_floorplan.png
+
   foreach clock { core tx fab } {
     save_clocktree_image -width 1600 -height 900 -scene slow -clock $clock $path/6_final_tree_$clock.png
   }

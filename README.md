@@ -4,6 +4,10 @@ Merganser-OEQ is the observation-path adaptive equalizer of an eight-transmit wi
 
 ![Routed layout, run r19](runs/r19_final.png)
 
+![Floorplan of the same layout: macros, placed cells and the M8 and M9 supply straps](runs/r19_floorplan.png)
+
+The capture buffers stand along the north edge, the reference buffers in two groups on the west and east edges, and the coefficient store in the middle of the logic. Both pictures are written by `make final-images` (`flow/layout_images.tcl`).
+
 The design is routed, filled and streamed to GDS, and the full sign-off in all three modes gives **SIGNOFF PASS** with no check open and the lock compared. The figures below are those of run r19, the release run: `make signoff` from a clean clone of commit `e18f6b3` placed beside the lock, with an empty `build/`. A second build of the same commit from an empty `build/` gave the same DEF after every one of the 18 stages and the same sign-off figures, so the build repeats (see *Build and test*). The flow's final timing and sign-off's agree to 0.05 ps on the worst 20 setup and hold endpoints of every mode and corner. `signoff/pending` is empty. The RTL is frozen at commit `9cad77a` (see the specification, section *RTL freeze*). Each figure names its run in `runs/runs.rst`.
 
 | Target (the specification's) | Measured | Run |
