@@ -10,14 +10,14 @@ FINAL_NETLIST = $(FLOW_DIR)/6_final.v
 .PHONY: signoff correlation stage-checksums own-checks own-sims own-clock own-slvt own-scan own-floorplan own-xprop own-rate-switch
 
 # A clean rebuild: the flow's outputs go first, and final is followed by gds because sign-off reads
-# the GDS. Every check runs even when an earlier one fails, so one run lists all the next work.
+# the GDS, and by the hand-off views, which sign-off compares with the committed ones ([[rebuilt]]).
+# Every check runs even when an earlier one fails, so one run lists all the next work.
 signoff:
-	rm -rf $(FLOW_DIR) build/signoff/full $(OWN_DIR)
-	$(MAKE) --no-print-directory final gds
+	rm -rf $(FLOW_DIR) $(HANDOFF_DIR) build/signoff/full $(OWN_DIR)
+	$(MAKE) --no-print-directory final gds handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory -k own-checks own-sims correlation || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # Checks on the final database and netlist

@@ -27,7 +27,7 @@ Hand-off views
    * - Pin order
      - each port with its edge, layer and position, in the order in which it is placed
 
-``make handoff`` writes all views from the routed database; run r19 wrote them from its build of commit ``e18f6b3``. The netlist carries the 16 stitched scan chains. One extraction serves every corner, because the kit has one set of extraction rules; the timing views apply each corner's libraries to it.
+``make handoff`` writes all views from the routed database; run r19 wrote them from its build of commit ``e18f6b3``. The LEF, the Liberty models, the SDC files and the pin order are committed in the project's ``views/`` folder, each marked as generated in its first line; the GDS, the netlist and the SPEF are build outputs. The netlist carries the 16 stitched scan chains. One extraction serves every corner, because the kit has one set of extraction rules; the timing views apply each corner's libraries to it.
 
 Each Liberty model is written by ``write_timing_model`` in an OpenROAD session of its own for one mode at one corner (``flow/handoff_views.tcl``): that corner's libraries, the routed database, the extraction read before the mode's constraints, and every clock propagated, so the clock insertion of each tree is inside the model's arcs. With several corners in one session the fast model would take the slow clock-to-output. The model leaves out three things. The inputs have no driving cell, because the model starts at the pins and the top adds its own driver. The generated ``core`` clock is removed before the model is written, because the model writer finds no arcs behind a generated clock; its master, ``obs_a`` in wide mode and ``obs_b`` in narrow mode, reaches the core registers through the rate mux that the mode's case analysis sets. And the macros inside have typical views only, which the block's timing derates by 10%; every arc through a macro is an estimate. The models were not timed against the port budgets in a session of their own yet.
 

@@ -143,6 +143,7 @@ handoff: gds
 	  test -s $(HANDOFF_DIR)/merganser_oeq_$${mode}_$$corner.lib || \
 	    { echo "handoff: no timing view for $$mode at $$corner, see $(FLOW_LOGS)/handoff_$${mode}_$$corner.log"; exit 1; }; \
 	done; done
+	bash flow/view_headers.sh $(HANDOFF_DIR)
 	@ls $(HANDOFF_DIR)
 
 final-images: final

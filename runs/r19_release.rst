@@ -211,3 +211,8 @@ Report excerpts
 - Worst hold at FF, shift: +10.3 ps, ``u_capture/u_fifo/storage[7][28]`` to the next flop of its chain; next, +10.4 ps from ``u_lms/cmd_rdata[10]``.
 - Global route (B and A alike): no overflow on any layer after the repair route; M2 38.4%, M3 35.1%, M4 27.8% used.
 - Detailed route and reroute: 0 router violations; sign-off's router check 0 markers, DRC 0 violations outside the 43,282 markers in the 18 rule classes that stock blocks break.
+
+Hand-off views
+--------------
+
+The text views of A's hand-off (the LEF, nine Liberty models, three SDC files and the pin order) are committed under ``views/``, each with a first line that ``flow/view_headers.sh`` adds and that names ``make handoff`` as their generator. ``make handoff`` was then run on B's database with that script: all 14 views came out byte-identical to A's, and ``signoff run signoff/merganser_oeq.toml --only rebuilt`` compared the committed views with B's and passed (14 of 14 items). ``make signoff`` now writes the views before sign-off runs, so that the ``rebuilt`` check finds them; that order has not yet had a full run of its own. ``flow/view_headers.sh`` was seen to fail on a folder without views (``merganser_oeq.lef is missing``, exit 1).

@@ -159,3 +159,21 @@ reason = "Rate select into core, which moves only while the restart holds the co
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# The hand-off views that integration receives, committed under views/ and written again by every
+# make handoff (make signoff writes them before sign-off runs)
+[[rebuilt]]
+committed = "views/merganser_oeq.lef"
+built = "build/handoff/merganser_oeq.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "views/merganser_oeq_pins.csv"
+built = "build/handoff/merganser_oeq_pins.csv"
