@@ -239,3 +239,14 @@ Every run of the flow that decided something, newest last. Up to r04 timing is a
      -
      -
      - `r20_estimate_trial.rst`
+   * - r21
+     - ``e18f6b3``
+     - the ports through the wide SS Liberty model against the block: a first probe, not yet meaningful
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r21_model_ports_probe.rst`

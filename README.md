@@ -69,5 +69,6 @@ Figures of r19 (commit `e18f6b3`) unless a run is named. `signoff/pending` has n
 - Clock slew at TT is 57.3 ps at `u_capture/ram_enable[0]`, against sign-off's 60 ps (r17: 48.2 ps). Nothing in the flow aims at clock slew after the ECO's leaf buffer moves.
 - The build repeats at 8 threads with address randomization off, on this machine's tool versions. Another thread count, another OpenROAD build or another machine kind was not tried. Before the fix a stage's run on one database repeated in two trials, so the repeat of two builds (r19) shows the fix works here, not that the old flow could never repeat.
 - The `duplicates` tool pairs the hold and setup steps of a closure round in `flow/closure.sh`, the macro clock arrival in `flow/closure_lib.tcl` with `flow/clock_tools.tcl`, and the cell count by kind in `flow/final_report.tcl` with `flow/synth_report.tcl`. Merging them would change stage inputs after the release run, so it was left. The extraction preamble shared by `flow/hold_fast.tcl`, `flow/eco.tcl` and `flow/shift_hold.tcl` is now one procedure (`extract_routed`).
+- The Liberty models are checked only as equal to the rebuilt ones. Timing the ports through a model against the block's own timing was tried in wide mode at SS (r21) and is not yet meaningful: the timer takes the model's clock tree path off the capture clock, and how a top must give the budgets to such a model was not traced.
 - Six mutants survive that change nothing the specification defines at the ports (r05).
 - The fakeram and fakeregfile timing views are typical only, so every path through a macro is an estimate, and the macros' power is the specification's figure.
