@@ -10,7 +10,7 @@ cd "$root"
 
 # Icarus warns that it cannot narrow the sensitivity of constant selects; the build fails only on errors
 # shellcheck disable=SC2086
-iverilog -g2012 -o "$build/xprop.vvp" -s oeq_xprop_tb sim/models/*.sv $rtl_files tests/xprop/oeq_xprop_tb.sv \
+iverilog -g2012 -I tb -o "$build/xprop.vvp" -s oeq_xprop_tb sim/models/*.sv $rtl_files tests/xprop/oeq_xprop_tb.sv \
   > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then
   grep -v "sorry: constant selects" "$build/build.log" | tail -20
