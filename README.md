@@ -63,7 +63,9 @@ The testbench's eleven runs pass through the sign-off command, bit-exact against
 
 ## Open
 
-Figures of r19 (commit `e18f6b3`) unless a run is named. `signoff/pending` has no row.
+Figures of r19 (commit `e18f6b3`) unless a run is named. The commits after it change no flow stage: they add the committed views, the order of `make signoff` (views before sign-off), the bench's shared port list, a picture and documents. `signoff/pending` has no row.
+
+- Release 1.0 is not made. `make signoff` in its new order and `signoff run --release` have not run on a clean clone; the directed reset runs at the specification's minimum length through every cycle of each transfer, the start latency of a coefficient load (mutant survivor 1) in the interface specification, and `[[fault]]` entries for this design are not written yet.
 
 - Repair before routing does not see the wires that routing builds. Setup falls from +11.3 ps on the global route's estimate to -88.5 ps on the extracted wires of the same route (r20). A scale per layer moves it by a few picoseconds; the loss sits on the long nets of the capture band, which extract 20 to 37% more capacitance than estimated in their dense channels. A derate on nets through congested global-route cells was not tried. The ECO and the closure stage recover the loss on the extracted wires, so each post-route stage still earns its place (r19).
 - Clock slew at TT is 57.3 ps at `u_capture/ram_enable[0]`, against sign-off's 60 ps (r17: 48.2 ps). Nothing in the flow aims at clock slew after the ECO's leaf buffer moves.
