@@ -290,7 +290,41 @@ Engine states
      - no
      - no
 
-A channel start loads the channel's coefficient set from the store, waits ``SETTLE`` + 8 core cycles and then starts adapting. A switch to another channel, or disabling the channel, first stops the residuals, waits until the updates of every residual already presented have landed, and saves the active set to the store. The saved set is therefore the set after the update of the last residual presented.
+A channel start loads the channel's coefficient set from the store, settles and then starts adapting. A switch to another channel, or disabling the channel, first stops the residuals, waits until the updates of every residual already presented have landed, and saves the active set to the store. The saved set is therefore the set after the update of the last residual presented.
+
+A start is counted from the core edge at which the core side takes the command that causes it, called the taking edge c. That is the edge at which the core side applies the configuration image that came with a request (a ``CONTROL`` write that enables a channel or changes it, or a ``REARM``), or the image that the fabric side resends after a core reset or a rate switch. From there the engine takes these steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - the engine sees the command
+     - 1
+   * - drain and save, only when a channel was already enabled (always for a ``REARM``)
+     - 2 + ``TAPS``
+   * - load
+     - ``TAPS`` + 2
+   * - settle
+     - ``SETTLE`` + 8
+
+The first word that can carry a residual is therefore word c + ``SETTLE`` + ``TAPS`` + 10 for a start from idle, and word c + ``SETTLE`` + 2 ``TAPS`` + 12 after a save. If that word had no ``obs_valid``, the first residual is that of the next word that had it. With ``TAPS`` = 2, ``res_valid`` first rises after core edge c + ``SETTLE`` + 15, or c + ``SETTLE`` + 19 after a save. For example, a ``CONTROL`` write that enables a channel from idle with ``SETTLE`` = 16 and taking edge 1000 gives the first residual for word 1028, driven after edge 1031. The count is the same at both rates, and the offset and the snap of ``bp`` do not change it.
+
+The taking edge is not seen at a port. The fabric side hands a request to the core side at the second fab edge after the one that takes the request's last word, and the core side takes it at the sixth core edge after that hand-over (three synchronizer stages and three cycles of its own). The taking edge thus comes 2 fab cycles plus 5 to 6 core cycles after the last request word is taken, and a synchronizer that resolves late in silicon can add one more core cycle. A request that meets a drain, a save, a load or the zeroing of the store waits, and is taken at the second core edge after the one that ends that access. After ``rst_obs_n`` rises (at least 100 ps away from an edge of ``clk_obs_a``), nothing is taken before the 49th rising edge of ``clk_obs_a``, and a resent image is taken at exactly that edge. After a rate switch the resent image is handed over inside the block, so only ``fab_in_ready`` shows when it was taken. The crossing back to the fabric side gives these ranges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port event
+     - After the taking edge
+   * - first offer of the response header (``fab_out_valid`` rises) to a ``REG_WRITE`` or ``REG_READ``
+     - 1 core cycle plus 3 to 4 fab cycles
+   * - first offer of the response header to a ``REARM``
+     - 3 core cycles plus 3 to 4 fab cycles
+   * - ``fab_in_ready`` rises after a resent image
+     - 1 core cycle plus 3 to 4 fab cycles
+
+In a simulation without delays every synchronizer takes a change at the first edge after it, which fixes each of these ranges to one edge.
 
 Slip monitor
 ~~~~~~~~~~~~
@@ -425,7 +459,7 @@ The configuration registers form the configuration image. The image is kept on t
      -
      - ``[6:0]`` base pointer of the first residual after the last snap
 
-Unused bits read as 0 and are ignored on write. A write to a read-only or unknown address, or a read of an unknown address, gets status 2. A write of ``CONTROL`` takes effect in the core when the request arrives there, before its response is sent: a new channel, or a change of the enable bit, starts the switch described under Engine states. Changes of ``STEP`` apply from the next update that lands, and changes of ``OFFSET`` and ``SETTLE`` apply at the next channel start.
+Unused bits read as 0 and are ignored on write. A write to a read-only or unknown address, or a read of an unknown address, gets status 2. A write of ``CONTROL`` takes effect in the core at the request's taking edge (see Engine states), before its response is sent: a new channel, or a change of the enable bit, starts the switch described under Engine states. Changes of ``STEP`` apply from the next update that lands, and changes of ``OFFSET`` and ``SETTLE`` apply at the next channel start.
 
 Coefficient store
 -----------------

@@ -11,6 +11,8 @@ INIT_CYCLES = STORE_SLOTS
 CAPTURE_ENTRIES = 1024
 CAPTURE_DEPTH = 256
 SETTLE_EXTRA = 8
+DRAIN_CYCLES = 2
+LOAD_EXTRA = 2
 
 IDLE, INIT, STARTING, ADAPTING, FROZEN, DRAINING = range(6)
 WIDE, NARROW = 0, 1
@@ -273,17 +275,20 @@ class Core:
     """Core domain: alignment, engine, coefficient store, captures and requests.
 
     Latencies that the specification leaves to the implementation are
-    arguments (pointer synchronizer lag, store load and save, restart). A
-    request acts at the start of the next core cycle unless the store is busy.
+    arguments (pointer synchronizer lag, restart). A request acts at the start
+    of the next core cycle unless the store is busy, and that cycle is the
+    taking edge of the specification. A channel start then takes the fixed
+    cycles of the specification: a drain of DRAIN_CYCLES and a save of taps
+    cycles when a channel was active, a load of taps + LOAD_EXTRA cycles and
+    SETTLE + SETTLE_EXTRA cycles of settling.
     """
 
-    def __init__(self, tx, taps=3, sync_lag=3, load_cycles=None, save_cycles=None,
-                 restart_cycles=16):
+    def __init__(self, tx, taps=3, sync_lag=3, restart_cycles=16):
         self.tx = tx
         self.taps = taps
         self.sync_lag = sync_lag
-        self.load_cycles = taps if load_cycles is None else load_cycles
-        self.save_cycles = taps if save_cycles is None else save_cycles
+        self.load_cycles = taps + LOAD_EXTRA
+        self.save_cycles = taps
         self.restart_cycles = restart_cycles
         self.image = dict(RESET_IMAGE)
         self.image_loaded = False
@@ -385,13 +390,13 @@ class Core:
         self.snap_pending = True
 
     def begin_switch(self):
-        if self.state == STARTING and self.phase in ("load", "settle"):
-            # a start that has not presented anything has no set to save
+        if self.state == STARTING and self.phase == "load":
+            # a start that has not loaded yet has no set to save
             self.after_save()
             return
         self.state = STARTING
         self.phase = "drain"
-        self.counter = UPDATE_DELAY
+        self.counter = DRAIN_CYCLES
 
     def after_save(self):
         if self.pending_rate is not None:
@@ -449,10 +454,10 @@ class Core:
 
     def request_rate_switch(self, rate):
         self.pending_rate = rate
-        if self.state in (STARTING, ADAPTING, FROZEN) and self.phase not in ("load", "settle"):
+        if self.state in (STARTING, ADAPTING, FROZEN) and self.phase != "load":
             self.state = DRAINING
             self.phase = "drain"
-            self.counter = UPDATE_DELAY
+            self.counter = DRAIN_CYCLES
         else:
             self.state = DRAINING
             self.phase = None
@@ -626,10 +631,8 @@ class Core:
         elif opcode == REARM:
             self.slip = False
             self.need_snap = True
-            if self.state in (ADAPTING, FROZEN):
+            if self.state in (ADAPTING, FROZEN) or self.phase == "settle":
                 self.begin_switch()
-            elif self.phase == "settle":
-                self.begin_start(self.channel)
         else:
             status = UNKNOWN
         self.responses.append(self.response(opcode, tag, status, words))

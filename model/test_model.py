@@ -246,11 +246,95 @@ def test_channel_start_settles_without_residuals():
     system.idle(model.INIT_CYCLES)
     system.write(SETTLE, 5)
     system.write(CONTROL, 0x11)
-    for _ in range(3 + 5 + 8):
+    # load 3 + 2, settle 5 + 8
+    for _ in range(5 + 5 + 8):
         valid, word = system.step(obs_word=0x123)
         assert (valid, word, system.core.state) == (0, 0, STARTING)
     valid, word = system.step(obs_word=0x123)
     assert (valid, word, system.core.state) == (1, 0x1230, ADAPTING)
+
+
+# Start latency, in words from the cycle that takes the command to the first residual
+
+def first_residual_after(system, obs_valid=None):
+    """Cycles from the next cycle, which takes a queued request, to the first residual."""
+    taking = system.cycles
+    for _ in range(400):
+        n = system.cycles
+        valid, _ = system.step(tx_data=PATTERN, obs_word=OBS,
+                               obs_valid=True if obs_valid is None else obs_valid(n))
+        if valid:
+            return n - taking
+    raise AssertionError("no residual")
+
+
+@pytest.mark.parametrize("taps", [2, 3, 4])
+@pytest.mark.parametrize("settle", [0, 7, 255])
+def test_start_latency_from_idle(taps, settle):
+    system = model.System(taps=taps)
+    system.idle(model.INIT_CYCLES)
+    system.write(SETTLE, settle)
+    system.write(CONTROL, 0x11)
+    assert first_residual_after(system) == settle + taps + 10
+
+
+@pytest.mark.parametrize("taps", [2, 3, 4])
+@pytest.mark.parametrize("settle", [0, 16, 255])
+def test_start_latency_after_save(taps, settle):
+    system = started_system(taps=taps, settle=settle)
+    run_until_residual(system, limit=400)
+    run(system, 30)
+    system.write(CONTROL, 0x13)
+    assert first_residual_after(system) == settle + 2 * taps + 12
+    run(system, 30)
+    system.command(REARM)
+    assert first_residual_after(system) == settle + 2 * taps + 12
+
+
+def test_switch_while_settling_saves_first():
+    # the loaded set is saved back unchanged before the next channel loads
+    system = model.System(taps=2)
+    system.idle(model.INIT_CYCLES)
+    system.core.store[0:2] = [(100, -100), (7, 8)]
+    system.write(SETTLE, 40)
+    system.write(CONTROL, 0x11)
+    run(system, 10)
+    assert system.core.phase == "settle"
+    system.write(CONTROL, 0x13)
+    assert first_residual_after(system) == 40 + 2 * 2 + 12
+    assert system.core.store[0:2] == [(100, -100), (7, 8)]
+    system.write(CONTROL, 0x11)
+    run(system, 10)
+    system.command(REARM)
+    assert first_residual_after(system) == 40 + 2 * 2 + 12
+
+
+def test_start_latency_waits_for_obs_valid():
+    # words 0 to 40 after the taking cycle have no obs_valid, so the first residual is that of word 41
+    system = model.System(taps=2)
+    system.idle(model.INIT_CYCLES)
+    system.write(SETTLE, 3)
+    system.write(CONTROL, 0x11)
+    start = system.cycles
+    assert first_residual_after(system, lambda n: n - start > 40) == 41
+    system = model.System(taps=2)
+    system.idle(model.INIT_CYCLES)
+    system.write(SETTLE, 3)
+    system.write(CONTROL, 0x11)
+    start = system.cycles
+    assert first_residual_after(system, lambda n: n - start != 15) == 16
+
+
+def test_start_latency_after_rate_switch():
+    system = started_system(taps=2, settle=9)
+    run_until_residual(system)
+    run(system, 20)
+    system.command(RATE_SWITCH, NARROW << 32)
+    while system.core.restarting != 1:
+        system.step(tx_data=PATTERN, obs_word=OBS)
+    # the last restart cycle resends the image and takes it
+    system.step(tx_data=PATTERN, obs_word=OBS)
+    assert first_residual_after(system) + 1 == 9 + 2 + 10
 
 
 def test_switch_saves_loads_and_keeps_alignment():

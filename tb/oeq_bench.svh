@@ -398,7 +398,7 @@
     int step;
     bit adapt;
     bit save;
-    int earliest;
+    int timing;
     int deadline;
   } transition_t;
 
@@ -419,6 +419,276 @@
   logic [47:0] pres_obs[int];
   logic [63:0] pres_res[int];
   int pres_word[int];
+
+  // Start latency, counted from the core edge at which the core side takes the command (the taking edge),
+  // which the bench derives from the ports. From the taking edge to the first word that can carry a
+  // residual: one cycle to see the command, 2 + TAPS to drain and save, TAPS + 2 to load and SETTLE + 8
+  // to settle, and the word then in the error stage.
+  function automatic int start_latency(int settle, bit save);
+    return settle + TAPS + 10 + (save ? TAPS + 2 : 0);
+  endfunction
+
+  class start_timing;
+    string what;
+    bit save;
+    int latency;
+    longint handover;
+    int push_delay;
+    bit known;
+    int reset_taking;
+    int taking[$];
+    int first_word;
+
+    function new(string what, int settle, bit save);
+      this.what = what;
+      this.save = save;
+      latency = start_latency(settle, save);
+      handover = -1;
+      push_delay = 0;
+      known = 1'b0;
+      reset_taking = -1;
+      first_word = NEVER;
+    endfunction
+  endclass
+
+  // The taking edge after rst_obs_n rises, once the store is zeroed
+  localparam int RESET_TAKING_EDGE = 49;
+
+  longint core_time[int];
+  longint fab_time[int];
+  start_timing timing_of[int];
+  int timing_count = 0;
+  start_timing timing_requests[$];
+  start_timing timing_restarts[$];
+  start_timing timing_checks[$];
+  start_timing response_timing = null;
+  link_request response_request = null;
+  bit response_offered = 1'b0;
+  bit ready_low_seen = 1'b0;
+  int store_free_edge = 0;
+  int starts_exact = 0;
+  int starts_two = 0;
+  int starts_unchecked = 0;
+
+  function automatic int add_timing(start_timing timing);
+    timing_count++;
+    timing_of[timing_count] = timing;
+    return timing_count;
+  endfunction
+
+  // A request is handed to the core at the second fab edge after its last word is taken, and taken at
+  // the sixth core edge after that, or later while the store is busy
+  function automatic int request_timing(link_request r, int settle, bit save);
+    start_timing timing;
+    timing = new($sformatf("%s (request %0d)", r.name, r.id), settle, save);
+    timing.handover = $time + 4 * half_fab_ps;
+    if (r.opcode == OP_REARM || r.opcode == OP_COEF_WRITE) timing.push_delay = 3;
+    else if (r.opcode != OP_COEF_READ && r.opcode != OP_RATE_SWITCH) timing.push_delay = 1;
+    timing_requests.push_back(timing);
+    response_timing = timing;
+    response_request = r;
+    response_offered = 1'b0;
+    return add_timing(timing);
+  endfunction
+
+  // The image resent after a rate switch is handed over inside the block, so its taking edge comes from
+  // the rise of fab_in_ready that follows the acknowledge
+  function automatic int restart_timing(int settle);
+    start_timing timing;
+    timing = new("the restart after a rate switch", settle, 1'b0);
+    timing_restarts.push_back(timing);
+    ready_low_seen = 1'b0;
+    return add_timing(timing);
+  endfunction
+
+  // Called as rst_obs_n rises: nothing is taken before the fixed edge, and the resent image is taken there.
+  // A restart of a rate switch that the reset cut short never comes.
+  function automatic void restart_after_reset();
+    start_timing timing;
+    timing_restarts.delete();
+    store_free_edge = core_edge + RESET_TAKING_EDGE;
+    if (!core_image.control[0]) return;
+    timing = new("the restart after rst_obs_n", int'(core_image.settle[7:0]), 1'b0);
+    timing.taking = '{core_edge + RESET_TAKING_EDGE};
+    timing.known = 1'b1;
+    busy_after(timing);
+    timing.reset_taking = core_edge + RESET_TAKING_EDGE;
+    timing_restarts.push_back(timing);
+    ready_low_seen = 1'b0;
+    trans_q.push_back(start_of(core_image, 1'b0, add_timing(timing)));
+  endfunction
+
+  function automatic void busy_after(start_timing timing);
+    foreach (timing.taking[i]) begin
+      int free;
+      free = timing.taking[i] + TAPS + 5 + (timing.save ? TAPS + 2 : 0);
+      if (free > store_free_edge) store_free_edge = free;
+    end
+  endfunction
+
+  // Core edge: hand-overs that this edge is the first after
+  function automatic void timing_core_edge();
+    start_timing waiting[$];
+    core_time[core_edge] = $time;
+    if (core_time.exists(core_edge - 4000)) core_time.delete(core_edge - 4000);
+    foreach (timing_requests[i]) begin
+      start_timing timing;
+      timing = timing_requests[i];
+      if ($time < timing.handover) begin
+        waiting.push_back(timing);
+        continue;
+      end
+
+      // A core edge at the very time of the hand-over may see the toggle or miss it
+      if ($time == timing.handover) timing.taking = '{core_edge + 5, core_edge + 6};
+      else timing.taking = '{core_edge + 5};
+      foreach (timing.taking[j]) if (timing.taking[j] < store_free_edge) timing.taking[j] = store_free_edge;
+      if (timing.taking.size() == 2 && timing.taking[0] == timing.taking[1]) void'(timing.taking.pop_back());
+      timing.known = 1'b1;
+      busy_after(timing);
+    end
+    timing_requests = waiting;
+
+    // First residuals whose taking edge is known
+    waiting.delete();
+    foreach (timing_checks[i]) begin
+      if (timing_checks[i].known) check_start(timing_checks[i]);
+      else if (core_edge > timing_checks[i].first_word + 200) begin
+        fail($sformatf("start by %s: no taking edge could be derived for its first residual (word %0d)",
+                       timing_checks[i].what, timing_checks[i].first_word));
+      end else waiting.push_back(timing_checks[i]);
+    end
+    timing_checks = waiting;
+  endfunction
+
+  function automatic string edge_list(int edges[$]);
+    string text;
+    text = "";
+    foreach (edges[i]) text = {text, (i > 0) ? " " : "", $sformatf("%0d", edges[i])};
+    return (edges.size() == 0) ? "none" : text;
+  endfunction
+
+  // Taking edges whose next core edge was first seen by the fab edge 'sampled'
+  function automatic void edges_seen_at(int sampled, int offset, output int edges[$]);
+    edges.delete();
+    if (!fab_time.exists(sampled) || !fab_time.exists(sampled - 1)) return;
+    for (int c = core_edge; c > core_edge - 60; c--) begin
+      if (!core_time.exists(c + offset)) continue;
+      if (core_time[c + offset] >= fab_time[sampled - 1] && core_time[c + offset] <= fab_time[sampled]) edges.push_front(c);
+    end
+  endfunction
+
+  // Fab edge: the response of a request that starts a channel, and the rise of fab_in_ready after a restart
+  function automatic void timing_fab_edge();
+    fab_time[fab_edge] = $time;
+    if (fab_time.exists(fab_edge - 4000)) fab_time.delete(fab_edge - 4000);
+
+    // The response is pushed push_delay core edges after the taking edge, and fab_out_valid is seen
+    // four fab edges after the first fab edge that samples the push
+    if (response_timing != null && fab_out_valid === 1'b1 && !response_offered) begin
+      response_offered = 1'b1;
+      if (response_request.voided || response_timing.push_delay == 0) ;
+      else if (!response_timing.known) begin
+        fail($sformatf("%s: response offered before the core side can have taken the request", response_timing.what));
+      end else begin
+        int seen[$];
+        bit match;
+        edges_seen_at(fab_edge - 4, response_timing.push_delay, seen);
+        match = 1'b0;
+        foreach (response_timing.taking[i]) foreach (seen[j]) if (seen[j] == response_timing.taking[i]) match = 1'b1;
+        if (!match) begin
+          fail($sformatf("%s: response offered at fab edge %0d, which does not follow taking edge %0d (the offer fits %s)",
+                         response_timing.what, fab_edge, response_timing.taking[0], edge_list(seen)));
+        end
+      end
+      response_timing = null;
+    end
+
+    // A fab reset takes the link down on its own, so the next rise of fab_in_ready says nothing of a
+    // restart in progress. Such a restart keeps no taking edge and is counted as not checked.
+    if (rst_fab_n === 1'b0 && timing_restarts.size() > 0) begin
+      foreach (timing_restarts[i]) timing_restarts[i].known = 1'b1;
+      timing_restarts.delete();
+      ready_low_seen = 1'b0;
+    end
+
+    // The acknowledge toggles one core edge after the taking edge, and fab_in_ready rises at the fourth fab
+    // edge after the first one that samples it, seen one edge later
+    if (timing_restarts.size() > 0) begin
+      if (fab_in_ready === 1'b0) ready_low_seen = 1'b1;
+      else if (fab_in_ready === 1'b1 && ready_low_seen) begin
+        start_timing timing;
+        int seen[$];
+        timing = timing_restarts.pop_front();
+        edges_seen_at(fab_edge - 4, 1, seen);
+        if (timing.reset_taking >= 0) begin
+          bit match;
+          match = 1'b0;
+          foreach (seen[j]) if (seen[j] == timing.reset_taking) match = 1'b1;
+          if (!match) begin
+            fail($sformatf("%s: fab_in_ready rose at fab edge %0d, which does not follow taking edge %0d (it fits %s)",
+                           timing.what, fab_edge, timing.reset_taking, edge_list(seen)));
+          end
+        end else begin
+
+          // The resent image is handed over at a fab edge, so the taking edge is the sixth core edge after one
+          foreach (seen[j]) begin
+            int first;
+            first = seen[j] - 5;
+            if (!core_time.exists(first - 1)) continue;
+            for (int x = fab_edge; x > fab_edge - 20; x--) begin
+              if (fab_time.exists(x) && fab_time[x] >= core_time[first - 1] && fab_time[x] <= core_time[first]) begin
+                timing.taking.push_back(seen[j]);
+                break;
+              end
+            end
+          end
+          if (timing.taking.size() == 0) begin
+            fail($sformatf("%s: fab_in_ready rose at fab edge %0d, which fits no taking edge", timing.what, fab_edge));
+          end
+          timing.known = 1'b1;
+          busy_after(timing);
+        end
+        ready_low_seen = 1'b0;
+      end
+    end
+  endfunction
+
+  // The first residual must be that of the first word with obs_valid at or after taking edge + latency
+  function automatic void check_start(start_timing timing);
+    string expected;
+    bit match;
+    match = 1'b0;
+    expected = "";
+    foreach (timing.taking[i]) begin
+      int first;
+      first = timing.taking[i] + timing.latency;
+      while (first < timing.first_word && !obs_ok(first)) first++;
+      if (first == timing.first_word) match = 1'b1;
+      expected = {expected, (i > 0) ? " or " : "", $sformatf("%0d", first)};
+    end
+    if (timing.taking.size() == 0) begin
+      starts_unchecked++;
+      return;
+    end
+    if (!match) begin
+      fail($sformatf("start by %s: first residual at word %0d, %0d words after taking edge %0d; expected word %s (latency %0d words)",
+                     timing.what, timing.first_word, timing.first_word - timing.taking[0], timing.taking[0], expected,
+                     timing.latency));
+    end
+    if (timing.taking.size() == 1) starts_exact++;
+    else starts_two++;
+  endfunction
+
+  function automatic void first_residual(int id, int word);
+    if (!timing_of.exists(id)) begin
+      fail($sformatf("bench: channel start without a timing record (word %0d)", word));
+      return;
+    end
+    timing_of[id].first_word = word;
+    timing_checks.push_back(timing_of[id]);
+    timing_of.delete(id);
+  endfunction
 
   // Workload statistics
   longint stat_abs_sum = 0;
@@ -540,10 +810,7 @@
         transition_t start;
         mitem_t item;
         start = trans_q.pop_front();
-        if (word < start.earliest) begin
-          fail($sformatf("channel %0d gave its first residual at word %0d, before load and settle allow (%0d)",
-                         start.channel, word, start.earliest));
-        end
+        first_residual(start.timing, word);
         seg_active = 1'b1;
         seg_channel = start.channel;
         seg_count++;
@@ -590,6 +857,7 @@
     bit valid;
     logic [63:0] residual;
     core_edge++;
+    timing_core_edge();
     word = core_edge - 4;
     valid = res_valid;
     residual = res_data;
@@ -949,7 +1217,7 @@
   int window_count = 0;
   int adapt_window_request = -1;
 
-  function automatic transition_t start_of(image_t image, int earliest);
+  function automatic transition_t start_of(image_t image, bit save, int timing);
     transition_t start;
     start = '0;
     start.kind = T_START;
@@ -957,7 +1225,8 @@
     start.offset = image_offset(image, start.channel, bench_rate);
     start.step = image_step(image, start.channel);
     start.adapt = image.control[4];
-    start.earliest = earliest;
+    start.save = save;
+    start.timing = timing;
     start.deadline = NEVER;
     return start;
   endfunction
@@ -1007,7 +1276,7 @@
     channel_change = old.control[3:1] != core_image.control[3:1];
     if (was_on && (!now_on || channel_change)) trans_q.push_back(stop_of(r.id, 1'b1));
     if (now_on && (!was_on || channel_change)) begin
-      trans_q.push_back(start_of(core_image, core_edge + int'(core_image.settle[7:0]) + 6));
+      trans_q.push_back(start_of(core_image, was_on, request_timing(r, int'(core_image.settle[7:0]), was_on)));
     end
     if (was_on && now_on && !channel_change) begin
       int channel;
@@ -1058,9 +1327,7 @@
     if (r.opcode == OP_REARM) begin
       trans_q.push_back(stop_of(r.id, 1'b1));
       trans_q.push_back(snap_marker());
-      if (core_image.control[0]) begin
-        trans_q.push_back(start_of(core_image, core_edge + int'(core_image.settle[7:0]) + 6));
-      end
+      if (core_image.control[0]) trans_q.push_back(start_of(core_image, 1'b1, request_timing(r, int'(core_image.settle[7:0]), 1'b1)));
     end
     if (r.opcode == OP_CAPTURE_START && r.expect_status == 0) begin
       capture_known = 1'b1;
@@ -1108,9 +1375,7 @@
       capture_known = 1'b0;
       trans_q.push_back(snap_marker());
       if (!image_loaded) core_image = default_image();
-      if (core_image.control[0]) begin
-        trans_q.push_back(start_of(core_image, core_edge + int'(core_image.settle[7:0]) + 6));
-      end
+      if (core_image.control[0]) trans_q.push_back(start_of(core_image, 1'b0, restart_timing(int'(core_image.settle[7:0]))));
     end
   endfunction
 
@@ -1151,6 +1416,7 @@
     bit in_taken;
     bit out_taken;
     fab_edge++;
+    timing_fab_edge();
     in_taken = fab_in_valid && fab_in_ready === 1'b1;
     out_taken = fab_out_valid === 1'b1 && fab_out_ready;
     if (link_checks) begin
@@ -1540,9 +1806,7 @@
     link_in_reset = !(rst_obs_n && rst_fab_n);
     if (obs) begin
       core_image = image_loaded ? fab_image : default_image();
-      if (core_image.control[0]) begin
-        trans_q.push_back(start_of(core_image, core_edge + 32 + int'(core_image.settle[7:0]) + 6));
-      end
+      restart_after_reset();
     end
   endfunction
 
@@ -1595,6 +1859,12 @@
       if (unchecked > 0) fail($sformatf("%0d residuals were never checked by the model (missing SNAP read or open window)",
                                         unchecked));
     end
+    foreach (timing_checks[i]) begin
+      fail($sformatf("start by %s: first residual at word %0d never checked against its taking edge", timing_checks[i].what,
+                     timing_checks[i].first_word));
+    end
+    note($sformatf("start latency: %0d starts checked against one taking edge, %0d against two, %0d not checked (taking edge hidden by a fab reset)",
+                   starts_exact, starts_two, starts_unchecked));
     if (send_q.size() > 0 || wait_q.size() > 0 || offer != null || receiving != null) begin
       fail("requests still outstanding at the end of the run");
     end
