@@ -45,8 +45,7 @@ done
 buckets=$(for offset in "${offsets[@]}"; do echo $((offset * 5 / 226)); done | sort -u | wc -l)
 if [ "$buckets" -lt 5 ]; then
   echo "FAIL  offsets ${offsets[*]} ps cover $buckets of 5 fifths of the 226 ps edge pattern"
-  failed=$((failed + 1))
 fi
-echo "$((${#seeds[@]} - failed)) passed, $failed failed"
+echo "$((${#seeds[@]} - failed)) of ${#seeds[@]} seeds passed, offsets in $buckets of 5 fifths"
 source scripts/own_pending.sh
-own_verdict rate_switch $((failed == 0)) "offsets ${offsets[*]} ps, logs in $build"
+own_verdict rate_switch $((failed == 0 && buckets >= 5)) "offsets ${offsets[*]} ps, logs in $build"
