@@ -25,8 +25,30 @@ if { $corner eq "SS" } {
 }
 
 # The model starts at the pins. A driving cell on the inputs would be counted into every arc, and
-# the top adds its own driver, so the inputs are driven ideally here.
-set_drive 0 [all_inputs]
+# the top adds its own driver, so the cell is taken off. The arcs have no input slew axis, so each
+# input keeps the slew that the SDC's driver gives at the pin (35 ps on clk_obs_a at SS), or the
+# clock tree would be timed faster than in the block. write_sdc crashes on a port left without its
+# cell, which is why the SDC view is written above.
+set pin_slews {}
+foreach port [all_inputs] {
+  foreach side { max min } {
+    foreach edge { rise fall } {
+      lappend pin_slews $port $side $edge [get_property $port slew_${side}_$edge]
+    }
+  }
+}
+foreach port [all_inputs] {
+  sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
+}
+# set_drive 0 would take the slew back to 0 ps
+foreach { port side edge slew } $pin_slews {
+  set_input_transition -$side -$edge $slew $port
+}
+
+# write_timing_model sets the output loads aside, but the wires reduced while read_sdc timed the block
+# keep the SDC's 4 fF, and the model's tables add the load again. Reading the parasitics once more
+# drops those reductions.
+read_spef $flow_dir/6_final.spef
 
 # The model writer finds no arcs behind a generated clock, so core is taken off and its master
 # reaches the core registers through the rate mux, which the mode's case analysis sets
