@@ -29,7 +29,19 @@ Hand-off views
 
 ``make handoff`` writes all views from the routed database; run r19 wrote them from its build of commit ``e18f6b3``. The LEF, the Liberty models, the SDC files and the pin order are committed in the project's ``views/`` folder, each marked as generated in its first line; the GDS, the netlist and the SPEF are build outputs. The netlist carries the 16 stitched scan chains. One extraction serves every corner, because the kit has one set of extraction rules; the timing views apply each corner's libraries to it.
 
-Each Liberty model is written by ``write_timing_model`` in an OpenROAD session of its own for one mode at one corner (``flow/handoff_views.tcl``): that corner's libraries, the routed database, the extraction read before the mode's constraints, and every clock propagated, so the clock insertion of each tree is inside the model's arcs. With several corners in one session the fast model would take the slow clock-to-output. The model leaves out three things. The inputs have no driving cell, because the model starts at the pins and the top adds its own driver. The generated ``core`` clock is removed before the model is written, because the model writer finds no arcs behind a generated clock; its master, ``obs_a`` in wide mode and ``obs_b`` in narrow mode, reaches the core registers through the rate mux that the mode's case analysis sets. And the macros inside have typical views only, which the block's timing derates by 10%; every arc through a macro is an estimate. The models were not timed against the port budgets in a session of their own yet.
+Each Liberty model is written by ``write_timing_model`` in an OpenROAD session of its own for one mode at one corner (``flow/handoff_views.tcl``): that corner's libraries, the routed database, the extraction read before the mode's constraints, and every clock propagated, so the clock insertion of each tree is inside the model's arcs. With several corners in one session the fast model would take the slow clock-to-output. Before the model is written, the SDC's driving cell is taken off every input, because the top adds its own driver and the model writer would count the cell into every arc. Each input keeps the slew that the driver gives at its pin (35 ps on ``clk_obs_a`` at SS), because the arcs have no slew axis. The extraction is then read once more, so that the output arcs do not count the SDC's 4 fF load twice.
+
+The models must be timed with propagated clocks at the top. With an ideal clock, OpenSTA also takes the model's clock tree path off the capture clock and counts the insertion twice. The port budgets count from the reference register's late arrival for maximum delays and from its early arrival for minimum delays, so a top that gives the budgets of the table below must add the arrivals of the block's reference registers, which are 50 ps apart for ``core`` in wide mode at SS.
+
+The models leave out five things:
+
+* OCV inside the block. Every arc is nominal, and the top's derates act on the arc as a whole, so input setup and hold through a model come out 5 to 55 ps optimistic against the block's own timing.
+* A separate early clock-to-output. The model has one clock-to-output arc, from the late path, so output hold through a model is 11 to 25 ps optimistic. Hold across the block's edge must be timed flat, with the netlist and the SPEF.
+* The generated ``core`` clock. It is removed before the model is written, because the model writer finds no arcs behind a generated clock. Its master, ``obs_a`` in wide mode and ``obs_b`` in narrow mode, reaches the core registers through the rate mux that the mode's case analysis sets.
+* A driving cell on the inputs, which the top adds.
+* Slow and fast views of the macros. The macros inside have typical views only, which the block's timing derates by 10%, so every arc through a macro is an estimate.
+
+Run r22 timed every model against the block's own port timing (``make model-ports``, ``scripts/model_ports.py``), with the results given there.
 
 Clocks and resets
 -----------------
