@@ -10,14 +10,15 @@ FINAL_NETLIST = $(FLOW_DIR)/6_final.v
 .PHONY: signoff correlation stage-checksums own-checks own-sims own-clock own-slvt own-scan own-floorplan own-xprop own-rate-switch
 
 # A clean rebuild: the flow's outputs go first, and final is followed by gds because sign-off reads
-# the GDS, and by the hand-off views, which sign-off compares with the committed ones ([[rebuilt]]).
+# the GDS, and by the hand-off views, which sign-off compares with the committed ones ([[rebuilt]])
+# and model-ports times against the block.
 # Every check runs even when an earlier one fails, so one run lists all the next work.
 signoff:
 	rm -rf $(FLOW_DIR) $(HANDOFF_DIR) build/signoff/full $(OWN_DIR)
 	$(MAKE) --no-print-directory final gds handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory -k own-checks own-sims correlation || status=1; \
+	$(MAKE) --no-print-directory -k own-checks own-sims correlation model-ports || status=1; \
 	exit $$status
 
 # Checks on the final database and netlist
@@ -59,15 +60,28 @@ correlation:
 	@mkdir -p $(OWN_DIR)
 	python3 scripts/correlate.py --out $(OWN_DIR)/correlation.txt
 
+# The ports timed through each Liberty view against the block's own sign-off, in every mode and corner
+MODEL_VIEWS ?= $(HANDOFF_DIR)
+MODEL_SIGNOFF ?= build/signoff/full
+MODEL_PORTS_DIR ?= $(OWN_DIR)/model_ports
+.PHONY: model-ports
+model-ports:
+	@mkdir -p $(MODEL_PORTS_DIR)
+	python3 scripts/model_ports.py --views $(MODEL_VIEWS) --signoff $(MODEL_SIGNOFF) --out $(MODEL_PORTS_DIR)
+
 # DEF checksums of every saved stage, to compare two builds
 stage-checksums:
 	bash scripts/stage_checksums.sh $(FLOW_DIR)
 
 # Simulations of the RTL
-own-sims: own-xprop own-rate-switch
+own-sims: own-xprop own-rate-switch own-resets
 
 own-xprop:
 	bash tests/xprop/run.sh
 
 own-rate-switch:
 	bash tests/rate_switch/run.sh
+
+.PHONY: own-resets
+own-resets:
+	bash tests/resets/run.sh

@@ -29,4 +29,4 @@ check-placed: scan
 	CHECK_DB=build/flow/4_1_scan.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
 ci:
-	bash scripts/run_steps.sh $(CI_DIR) model-test unit-test bench-check taps4 own-xprop own-rate-switch ci-flow check-placed early
+	bash scripts/run_steps.sh $(CI_DIR) model-test unit-test bench-check taps4 own-xprop own-rate-switch own-resets ci-flow check-placed early

@@ -26,12 +26,12 @@ The plan of Merganser-OEQ was reviewed before design work, by reviewers who had 
      - A core restart cleared only the core half of the core-to-fabric FIFO and of the request toggle. A 16-word FIFO idle at pointers 5 and 5 then showed 27 words waiting, and an odd toggle count replayed the last command (a capture start could overwrite buffers being read) or lost one. ``rst_fab_n`` did the same from the other side. Sign-off timing does not judge reset crossings.
      - high
      - The link crossing has one reset that both halves obey. A reset of either side, the restart included, is synchronized into the other side, and ``fab_in_ready`` stays low until both halves are out of it.
-     - testbench reset run, each reset alone and together at 20 ns, in each cycle of a transfer, with a request in the first cycle after release
+     - testbench reset runs (``+test=resets``, seeds 7 to 9: each reset alone and together at 20 ns, placed at random), and the project's directed reset simulation (``+test=reset_request``, ``reset_response``, ``reset_pointer`` and ``reset_rate``, each with ``rst_obs_n``, ``rst_tx_n``, ``rst_fab_n`` and all three: 20 ns resets stepped a quarter core cycle at a time through the request toggle and its acknowledge, a response FIFO word, the write pointer synchronizer and the rate-switch handshake, from a random start, with a request offered during the reset or at its release)
    * - R4
      - The rate select was a fabric register, so ``rst_fab_n`` alone moved a narrow-mode core to ``obs_a`` while tx, the converter interface and the host stayed at 737.28 MHz. The read pointer then gained a word every three cycles and the slip monitor tripped. The same reset also sent an image of defaults to the core.
      - high
      - The rate select and the switch sequencer sit on the converter side and only ``rst_obs_n`` clears them. A fabric reset marks the image not loaded, so it is not sent until the host writes it again.
-     - testbench reset run, ``rst_fab_n`` alone during narrow traffic with residuals unchanged
+     - testbench reset run (``+test=resets``), ``rst_fab_n`` alone during narrow traffic with residuals unchanged, and ``rst_fab_n`` in the directed reset simulation during rate switches
    * - R5
      - In shift the clock gates' test enable is held at 1, and OpenSTA passes no rising edge through an ASAP7 clock gate held so. Most FIR, LMS and capture registers would have gone untimed in shift, and shift hold would first have been seen at sign-off.
      - medium

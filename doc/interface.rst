@@ -206,7 +206,7 @@ Transmit path
 
 ``tx_out_data`` and ``tx_out_valid`` are ``tx_in_data`` and ``tx_in_valid`` delayed by exactly two ``clk_tx`` cycles. A word sampled at edge k passes two registers and is driven after edge k+1, so the next block samples it at edge k+2. While the tx domain is in reset both outputs are 0.
 
-Every ``clk_tx`` cycle out of reset writes one word into each channel's reference buffer, whether or not ``tx_in_valid`` is set. A word sampled without valid is stored as zero. The buffers hold 128 words, so the last 256 samples of every channel. Addressing is fixed by the reset: the word sampled at the k-th rising edge of ``clk_tx`` after ``rst_tx_n`` rises (k of 4 or more, with the rise at least 100 ps away from an edge) is stored at address (k - 3) mod 128 in every channel's buffer. Nothing is written while the tx domain is in reset, and the first edge out of reset writes zero at address 0. Channels 0 to 3 are written from the first pipeline stage and channels 4 to 7 from the second, one cycle later, so a word lands at the same address in every buffer.
+Every ``clk_tx`` cycle out of reset writes one word into each channel's reference buffer, whether or not ``tx_in_valid`` is set. A word sampled without valid is stored as zero. The buffers hold 128 words, so the last 256 samples of every channel. Addressing is fixed by the reset: the word sampled at the k-th rising edge of ``clk_tx`` after ``rst_tx_n`` rises (k of 4 or more, with the rise at least 100 ps away from an edge) is stored at address (k - 3) mod 128 in every channel's buffer. Nothing is written while the tx domain is in reset, which it leaves at the third edge after the rise, so the first edge out of reset is edge 4 and it writes zero at address 0. Every other address keeps the word it held before the reset until the new write pointer reaches it. Channels 0 to 3 are written from the first pipeline stage and channels 4 to 7 from the second, one cycle later, so a word lands at the same address in every buffer.
 
 Core stream
 -----------
@@ -290,7 +290,7 @@ Engine states
      - no
      - no
 
-A channel start loads the channel's coefficient set from the store, settles and then starts adapting. A switch to another channel, or disabling the channel, first stops the residuals, waits until the updates of every residual already presented have landed, and saves the active set to the store. The saved set is therefore the set after the update of the last residual presented.
+A channel start loads the channel's coefficient set from the store, settles and then starts adapting. A switch to another channel, or disabling the channel, first stops the residuals, waits until the updates of every residual already presented have landed, and saves the active set to the store. The saved set is therefore the set after the update of the last residual presented. When the ``CONTROL`` write that stops the channel also changes ``CONTROL.adapt``, the last residual presented is already in the error stage when the engine sees the write, so its update follows the new adapt bit.
 
 A start is counted from the core edge at which the core side takes the command that causes it, called the taking edge c. That is the edge at which the core side applies the configuration image that came with a request (a ``CONTROL`` write that enables a channel or changes it, or a ``REARM``), or the image that the fabric side resends after a core reset or a rate switch. From there the engine takes these steps:
 
@@ -541,6 +541,10 @@ Each reset asserts asynchronously and is released through a synchronizer in each
      - core domain (the capture status bits too), both halves of the link crossing
      - rate select, coefficient store, tx domain, the configuration image
 
-After a reset ends, the first request may be offered at once. It is taken when ``fab_in_ready`` rises.
+``rst_tx_n`` does not move ``bp``, so until the next snap word n goes on reading address a(n) and the two addresses before it, and gets whatever the buffer holds there: the word from before the reset where the new write pointer has not yet arrived, and the new word where it has. Where a write to one of these addresses lands less than 7 core cycles before core edge n, or up to 4 cycles after it, the residual of word n is undefined. The updates of the words before the freeze use the words read in this way. A slip that the monitor sees while a channel is starting takes effect when the settle ends, so the first word that can carry a residual still updates the coefficients as usual and the engine is frozen from the next word on.
 
-The link crossing sees a core reset only through its synchronizers, so ``fab_in_ready`` falls about four fab and four core cycles (about 13 ns) after ``rst_obs_n`` falls, and a request taken in that window gets no response. A request whose first word was taken before a core restart is kept on the fabric side and carried out after the image has been sent again, since the host cannot see the restart. ``rst_fab_n`` drops such a request. ``fab_out_data`` keeps the last word taken while ``fab_out_valid`` is 0, until a reset of the link crossing (any of the three resets, or the restart of a rate switch) clears it to 0.
+After a reset ends, the first request may be offered at once, or held from during the reset. It is taken at the first ``clk_fab`` edge at which ``fab_in_ready`` is 1, and is answered normally.
+
+The fabric-side outputs are registered, so they follow ``rst_fab_n`` at the first ``clk_fab`` edge after it falls. A word that moves at that edge was launched before the reset: a request word taken there is dropped, and a response word taken there counts as delivered. From the second edge on, ``fab_in_ready`` and ``fab_out_valid`` are 0 until the reset has ended. The link crossing sees a core reset only through its synchronizers, so after ``rst_obs_n`` falls the fabric side goes on for up to five fab and five core cycles (16.8 ns at the narrow rate). A request taken in that window gets no response, and words of a response already in the FIFO can still be taken there. From the end of that window ``fab_in_ready`` and ``fab_out_valid`` are 0 until the reset has ended.
+
+A request whose response has not been taken in full when a reset of the link crossing arrives is dropped. The words of its response that were taken before the reset reached the fabric side stay taken, the rest is never offered, and no response word is offered twice. The first response after the reset belongs to the first request taken after it. ``rst_tx_n`` alone does not touch the link, and a request in flight is answered. A request whose first word was taken before a core restart is kept on the fabric side and carried out after the image has been sent again, since the host cannot see the restart. ``rst_fab_n`` drops such a request. ``fab_out_data`` keeps the last word taken while ``fab_out_valid`` is 0, until a reset of the link crossing (any of the three resets, or the restart of a rate switch) clears it to 0.

@@ -227,12 +227,10 @@
     return g;
   endfunction
 
-  longint epoch_start[int];
+  longint zero_land_low[int];
+  longint zero_land_high[int];
 
-  always @(negedge rst_tx_n) begin
-    tx_epoch++;
-    epoch_start[tx_epoch] = $time;
-  end
+  always @(negedge rst_tx_n) tx_epoch++;
 
   always @(posedge clk_tx) begin
     logic [512:0] expected;
@@ -255,6 +253,10 @@
     end
     if (rst_tx_n) tx_edges++;
     else tx_edges = 0;
+
+    // Zero at address 0: edge 4 for channels 0 to 3, edges 4 and 5 for channels 4 to 7
+    if (tx_edges == 4) zero_land_low[tx_epoch] = $time;
+    if (tx_edges == 4 || tx_edges == 5) zero_land_high[tx_epoch] = $time;
 
     // Channels 0 to 3 land from the first stage, 4 to 7 a cycle later; a reset loses both
     if (tx_edges == 0) land_pending = '{-1, -1};
@@ -400,6 +402,8 @@
     bit save;
     int timing;
     int deadline;
+    int last_adapt;
+    int settle;
   } transition_t;
 
   transition_t trans_q[$];
@@ -703,7 +707,7 @@
   endfunction
 
   // Reference model queue, consumed in word order once the facts it needs are known
-  typedef enum int {M_WORD, M_START, M_END, M_ZERO, M_WRITE, M_CHECK, M_OPEN, M_DISTURB} mkind_t;
+  typedef enum int {M_WORD, M_START, M_END, M_ZERO, M_WRITE, M_CHECK, M_OPEN, M_DISTURB, M_LAST} mkind_t;
   typedef struct packed {
     mkind_t kind;
     int word;
@@ -713,6 +717,7 @@
     int a3;
     int a4;
     int a5;
+    int a6;
     logic [63:0] data;
     logic [47:0] obs;
     longint t;
@@ -734,6 +739,17 @@
     item.a0 = save;
     model_q.push_back(item);
     seg_active = 1'b0;
+  endfunction
+
+  // A write that stops the channel and changes adapt: the last word that the channel can present is in the
+  // error stage when the engine sees the command, so its update follows the new adapt bit. That word is the
+  // last one presented unless words without obs_valid follow it, and then both cases are kept.
+  function automatic void last_word_adapt(int value, bit sure);
+    mitem_t item;
+    item = model_item(M_LAST, pres_word[presented - 1]);
+    item.a0 = value;
+    item.a1 = sure && disturb_word == NEVER;
+    model_q.push_back(item);
   endfunction
 
   function automatic void present(int word, logic [63:0] residual);
@@ -821,6 +837,7 @@
         item.a3 = start.adapt;
         item.a4 = -1;
         item.a5 = log_kref[word];
+        item.a6 = start.settle;
         if (snap_pending) begin
           snap_pending = 1'b0;
           epoch_count++;
@@ -836,6 +853,7 @@
     end else if (seg_active) begin
       if (trans_q.size() > 0 && trans_q[0].kind == T_STOP) begin
         if (observed || word >= trans_q[0].deadline) begin
+          if (trans_q[0].last_adapt >= 0) last_word_adapt(trans_q[0].last_adapt, observed && word == pres_word[presented - 1] + 1);
           segment_end(trans_q[0].save);
           void'(trans_q.pop_front());
         end
@@ -881,6 +899,7 @@
   oeq_model_state hyps[$];
   bit model_broken = 1'b0;
   int snap_value[int];
+  int epoch_window[int];
   bit anchor_known = 1'b0;
   int anchor_word = 0;
   int anchor_epoch = 0;
@@ -889,6 +908,7 @@
   int model_offset = 8;
   int model_step = 8;
   int disturb_word = NEVER;
+  int disturb_last = -NEVER;
   bit window_open = 1'b0;
   bit window_closed = 1'b0;
   int window_id = 0;
@@ -906,26 +926,40 @@
   function automatic bit physical_word(int address, longint t, int period, int channel, output logic [63:0] word);
     longint near_low;
     longint near_high;
-    near_low = t - 12 * period;
+    longint zero_landed;
+
+    // Word n reads its three buffer words at core edges n-5 to n-3. A write that landed 7 cycles before
+    // edge n is therefore read, which keeps every legal offset (D of 4 or more with bp 8 or 9 words behind
+    // the newest word) knowable, and anything nearer is left open.
+    near_low = t - 7 * period;
     near_high = t + 4 * period;
     word = '0;
+
+    // Address 0 also takes the zero of the first edge out of each tx reset
+    zero_landed = -1;
+    if (address == 0) begin
+      for (int e = tx_epoch; e >= 0; e--) begin
+        longint landed;
+        if (!zero_land_low.exists(e)) continue;
+        landed = (channel < 4) ? zero_land_low[e] : zero_land_high[e];
+        if (landed > near_high) continue;
+        zero_landed = landed;
+        break;
+      end
+    end
+
     for (int g = hist_data.size() - 1; g >= 0; g--) begin
       longint landed;
       if ((hist_k[g] & 127) != address) continue;
       landed = (channel < 4) ? hist_land_low[g] : hist_land_high[g];
       if (landed > near_high) continue;
+      if (zero_landed > landed) break;
       if (landed >= near_low) return 1'b0;
-
-      // The cycles before the fourth edge of a transmit epoch may write addresses 126, 127 and 0
-      if (address >= 126 || address == 0) begin
-        for (int e = hist_epoch[g] + 1; e <= tx_epoch; e++) begin
-          if (epoch_start.exists(e) && epoch_start[e] < near_high) return 1'b0;
-        end
-      end
       word = slice(g, channel);
       return 1'b1;
     end
-    return 1'b0;
+    if (zero_landed < 0) return 1'b0;
+    return zero_landed < near_low;
   endfunction
 
   // 0: window known, 1: not knowable (skip the value), 2: bench or design fault
@@ -946,6 +980,12 @@
     end else begin
       for (int j = 0; j < 3; j++) begin
         int g;
+
+        // An address not yet written in this tx epoch keeps what the buffer held, or the zero at address 0
+        if (k_a - j < 1 && kref >= 0) begin
+          if (!physical_word((k_a - j) & 127, t, period, model_channel, words[j])) status = 1;
+          continue;
+        end
         g = g_of(anchor_epoch, k_a - j);
         if (g < 0 || kref < 0 || g > kref) begin
           why = $sformatf("window word %0d of the tx epoch is not written when word %0d is sampled", k_a - j, word);
@@ -1002,6 +1042,12 @@
       int count;
       count = hyps.size();
       for (int i = 0; i < count; i++) begin
+
+        // A guess that already has the window's value is the same whichever word the change lands on
+        if (hyps[i].window_done < window_id && hyps[i].update_on == window_value) begin
+          hyps[i].window_done = window_id;
+          continue;
+        end
         if (hyps[i].window_done < window_id) begin
           oeq_model_state other;
           other = hyps[i].copy();
@@ -1072,7 +1118,13 @@
         window_closed = 1'b1;
         window_hi = window_end[window_id];
       end
-      if (window_open && window_closed && !(item.kind == M_WORD && item.word <= window_hi)) finish_window();
+
+      // Store accesses and disturbance marks are queued by time and can fall among the window's words, so only a
+      // word past the window or a change of the live set ends it
+      if (window_open && window_closed && !(item.kind == M_WORD && item.word <= window_hi)
+          && !(item.kind inside {M_WRITE, M_CHECK, M_DISTURB})) begin
+        finish_window();
+      end
       case (item.kind)
         M_WORD: begin
           if (!anchor_known) return;
@@ -1083,11 +1135,26 @@
           if (item.a4 >= 0) begin
             int kref;
             int distance;
+            bit moved;
             if (!snap_value.exists(item.a4)) return;
+            if (window_open && !window_closed && epoch_window.exists(item.a4)) return;
+            if (window_open && epoch_window.exists(item.a4)) finish_window();
             kref = item.a5;
-            if (kref < 0) begin
-              fail("model: first residual of an epoch before any transmit word was written");
+
+            // The snap is taken at the end of the load, SETTLE + 8 words before the first residual, from a write
+            // pointer some 5 core cycles old. A tx reset from 20 ns (22 core cycles) before that on can leave
+            // bp on the old or the cleared pointer, and then only the buffer contents at the read times tell
+            // what a residual reads.
+            moved = kref < 0 || disturb_last >= item.word - item.a6 - 64;
+            if (kref < 0 && !moved) begin
+              fail($sformatf("model: first residual of epoch %0d (word %0d) before any transmit word was written", item.a4,
+                             item.word));
               model_broken = 1'b1;
+            end else if (kref < 0) begin
+              anchor_known = 1'b1;
+              anchor_word = item.word;
+              anchor_epoch = tx_epoch;
+              anchor_k = snap_value[item.a4];
             end else begin
               distance = (hist_k[kref] - snap_value[item.a4]) & 127;
               if (distance >= 64) distance -= 128;
@@ -1096,7 +1163,17 @@
               anchor_epoch = hist_epoch[kref];
               anchor_k = hist_k[kref] - distance;
             end
-            disturb_word = NEVER;
+            if (!moved) disturb_word = NEVER;
+
+            // An epoch that froze before any REARM: its updates stop at some word up to the STATUS read
+            if (epoch_window.exists(item.a4)) begin
+              window_open = 1'b1;
+              window_closed = 1'b0;
+              window_id = epoch_window[item.a4];
+              window_lo = item.word;
+              window_hi = NEVER;
+              window_value = 1'b0;
+            end
           end
           model_channel = item.a0;
           model_offset = item.a1;
@@ -1153,6 +1230,21 @@
         end
         M_DISTURB: begin
           if (item.word < disturb_word) disturb_word = item.word;
+          disturb_last = item.word;
+        end
+        M_LAST: begin
+          int count;
+          count = hyps.size();
+          for (int i = 0; i < count; i++) begin
+            oeq_model_state other;
+            other = item.a1 ? hyps[i] : hyps[i].copy();
+            other.last_update(item.word, item.a0);
+            if (!item.a1 && !other.same_as(hyps[i])) hyps.push_back(other);
+          end
+          if (hyps.size() > 400) begin
+            fail("model: too many timing alternatives; the bench window is too wide");
+            model_broken = 1'b1;
+          end
         end
         default: ;
       endcase
@@ -1225,6 +1317,7 @@
     start.offset = image_offset(image, start.channel, bench_rate);
     start.step = image_step(image, start.channel);
     start.adapt = image.control[4];
+    start.settle = int'(image.settle[7:0]);
     start.save = save;
     start.timing = timing;
     start.deadline = NEVER;
@@ -1238,6 +1331,7 @@
     stop.id = id;
     stop.save = save;
     stop.deadline = NEVER;
+    stop.last_adapt = -1;
     return stop;
   endfunction
 
@@ -1274,7 +1368,12 @@
     was_on = old.control[0];
     now_on = core_image.control[0];
     channel_change = old.control[3:1] != core_image.control[3:1];
-    if (was_on && (!now_on || channel_change)) trans_q.push_back(stop_of(r.id, 1'b1));
+    if (was_on && (!now_on || channel_change)) begin
+      transition_t stop;
+      stop = stop_of(r.id, 1'b1);
+      if (old.control[4] != core_image.control[4]) stop.last_adapt = core_image.control[4];
+      trans_q.push_back(stop);
+    end
     if (now_on && (!was_on || channel_change)) begin
       trans_q.push_back(start_of(core_image, was_on, request_timing(r, int'(core_image.settle[7:0]), was_on)));
     end
@@ -1640,6 +1739,11 @@
     snap_synced = epoch_count;
     snap_value[epoch_count] = int'(value[6:0]);
     kref = epoch_first_kref[epoch_count];
+    if (kref < 0) begin
+      note($sformatf("epoch %0d: SNAP %0d at word %0d, before the first transmit word of the tx epoch", epoch_count,
+                     value[6:0], epoch_first_word[epoch_count]));
+      return;
+    end
     distance = (hist_k[kref] - int'(value[6:0])) & 127;
     if (distance >= 64) distance -= 128;
     host_lag = distance;
@@ -1835,6 +1939,7 @@
 
   // Run end: every residual presented must have been checked by the model
   bit run_over = 1'b0;
+  int checked_floor_pct = 0;
 
   function automatic void stop_run(string message);
     fail(message);
@@ -1870,6 +1975,13 @@
     end
     $display("summary: test %s, seed %0d, %0d core cycles, %0d residuals, %0d checked by the model, %0d not knowable, %0d requests",
              test_name, seed, core_edge, presented, words_checked, words_unchecked, link_request::count);
+    if (checked_floor_pct > 0) begin
+      $display("RESET_CHECKED %0d of %0d residuals checked, floor %0d%%", words_checked, presented, checked_floor_pct);
+      if (words_checked * 100 < checked_floor_pct * presented) begin
+        fail($sformatf("the model checked %0d of %0d residuals, under the floor of %0d%%", words_checked, presented,
+                       checked_floor_pct));
+      end
+    end
     $display("FIGURE cycles %0d", core_edge);
     if (tb_util::error_count > 0) $display("BENCH FAIL: %0d failures", tb_util::error_count);
     else $display("BENCH PASS");

@@ -542,6 +542,8 @@
     if (vec_compared != vec_words) fail($sformatf("model vectors: %0d of %0d residuals compared", vec_compared, vec_words));
   endtask
 
+  `include "oeq_bench_resets.svh"
+
   // Run
   initial begin
     oeq_model_state first_state;
@@ -595,6 +597,10 @@
       "slip": test_slip();
       "resets": test_resets();
       "model": test_model();
+      "reset_request": test_reset_steps("request");
+      "reset_response": test_reset_steps("response");
+      "reset_pointer": test_reset_steps("pointer");
+      "reset_rate": test_reset_steps("rate");
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     run_over = 1'b1;

@@ -83,12 +83,16 @@ package oeq_tb_pkg;
     int pending_q[$];
     bit update_on;
     int window_done;
+    int last_word;
+    int last_i[MAX_TAPS];
+    int last_q[MAX_TAPS];
 
     function new(int tap_count);
       taps = tap_count;
       acc_known = 1'b1;
       update_on = 1'b0;
       window_done = -1;
+      last_word = -1;
       foreach (acc_i[k]) begin
         acc_i[k] = 0;
         acc_q[k] = 0;
@@ -114,6 +118,9 @@ package oeq_tb_pkg;
       other.pending_q = pending_q;
       other.update_on = update_on;
       other.window_done = window_done;
+      other.last_word = last_word;
+      other.last_i = last_i;
+      other.last_q = last_q;
       return other;
     endfunction
 
@@ -168,6 +175,26 @@ package oeq_tb_pkg;
           store_known[4 * channel + k] = acc_known;
         end else begin
           store_known[4 * channel + k] = 1'b0;
+        end
+      end
+    endfunction
+
+    // The update of the newest word follows `value` instead of update_on
+    function void last_update(int word, bit value);
+      bit queued;
+      if (!acc_known || last_word != word) return;
+      queued = pending_word.size() > 0 && pending_word[pending_word.size() - 1] == word;
+      if (queued && !value) begin
+        void'(pending_word.pop_back());
+        repeat (taps) begin
+          void'(pending_i.pop_back());
+          void'(pending_q.pop_back());
+        end
+      end else if (!queued && value) begin
+        pending_word.push_back(word);
+        for (int k = 0; k < taps; k++) begin
+          pending_i.push_back(last_i[k]);
+          pending_q.push_back(last_q[k]);
         end
       end
     endfunction
@@ -235,11 +262,16 @@ package oeq_tb_pkg;
           grad_q[k] += s_q * x_i - s_i * x_q;
         end
       end
+      last_word = word;
+      for (int k = 0; k < taps; k++) begin
+        last_i[k] = grad_i[k] >>> step;
+        last_q[k] = grad_q[k] >>> step;
+      end
       if (update_on) begin
         pending_word.push_back(word);
         for (int k = 0; k < taps; k++) begin
-          pending_i.push_back(grad_i[k] >>> step);
-          pending_q.push_back(grad_q[k] >>> step);
+          pending_i.push_back(last_i[k]);
+          pending_q.push_back(last_q[k]);
         end
       end
       return result;
