@@ -250,3 +250,47 @@ Every run of the flow that decided something, newest last. Up to r04 timing is a
      -
      -
      - `r21_model_ports_probe.rst`
+   * - r22
+     - ``37e0639``
+     - every Liberty view timed against the block's own port timing, on the reference build of ``e18f6b3``
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r22_model_ports.rst`
+   * - r23
+     - ``40d9949``
+     - the channel start latency fixed and checked; mutant survivor 1 caught
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r23_start_latency.rst`
+   * - r24
+     - ``6f6b82c``
+     - faults of this design, each caught by a sign-off item or own check
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r24_faults.rst`
+   * - r25
+     - ``82e6edf``
+     - directed reset runs, 16 of 16 pass
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r25_resets.rst`
