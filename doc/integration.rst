@@ -27,7 +27,7 @@ Hand-off views
    * - Pin order
      - each port with its edge, layer and position, in the order in which it is placed
 
-``make handoff`` writes all views from the routed database; run r19 wrote them from its build of commit ``e18f6b3``. The LEF, the Liberty models, the SDC files and the pin order are committed in the project's ``views/`` folder, each marked as generated in its first line; the GDS, the netlist and the SPEF are build outputs. The netlist carries the 16 stitched scan chains. One extraction serves every corner, because the kit has one set of extraction rules; the timing views apply each corner's libraries to it.
+``make handoff`` writes all views from the routed database. The release run of release 1.0 (r26) wrote them from its build of commit ``82e6edf``, whose layout is the same as r19's to the last DEF byte. The LEF, the Liberty models, the SDC files and the pin order are committed in the project's ``views/`` folder, each marked as generated in its first line; the GDS, the netlist and the SPEF are build outputs. The netlist carries the 16 stitched scan chains. One extraction serves every corner, because the kit has one set of extraction rules; the timing views apply each corner's libraries to it.
 
 Each Liberty model is written by ``write_timing_model`` in an OpenROAD session of its own for one mode at one corner (``flow/handoff_views.tcl``): that corner's libraries, the routed database, the extraction read before the mode's constraints, and every clock propagated, so the clock insertion of each tree is inside the model's arcs. With several corners in one session the fast model would take the slow clock-to-output. Before the model is written, the SDC's driving cell is taken off every input, because the top adds its own driver and the model writer would count the cell into every arc. Each input keeps the slew that the driver gives at its pin (35 ps on ``clk_obs_a`` at SS), because the arcs have no slew axis. The extraction is then read once more, so that the output arcs do not count the SDC's 4 fF load twice.
 
@@ -70,9 +70,9 @@ Clocks and resets
 
 Both converter clocks must run in wide and in narrow mode. The rate control runs on ``clk_obs_a`` and the glitch-free mux needs both sources to switch, so a stopped converter clock leaves a rate switch unfinished. The rate changes only through a ``RATE_SWITCH`` request. A ``clk_tx`` that stops or drifts during adaptation is seen as a slip, and the channel waits for a re-arm.
 
-The clocks must run while a reset is asserted, because the block's flops take a synchronous reset from a synchronizer in each domain. Each of ``rst_obs_n``, ``rst_tx_n`` and ``rst_fab_n`` must be held low for at least 20 ns. The resets can be asserted in any order and at any time, alone or together. What each one clears is listed in *Merganser-OEQ interface*, section *Resets*.
+The clocks must run while a reset is asserted, because the block's flops take a synchronous reset from a synchronizer in each domain. Each of ``rst_obs_n``, ``rst_tx_n`` and ``rst_fab_n`` must be held low for at least 20 ns. The resets can be asserted in any order and at any time, alone or together. What each one clears is listed in *Merganser-OEQ interface*, section *Resets*. A request whose response has not been taken in full when a reset of the link crossing arrives is dropped without a word offered twice, so the host must offer it again once ``fab_in_ready`` rises. The fabric-side outputs follow ``rst_fab_n`` at the first ``clk_fab`` edge after it falls, and a response word taken at that edge counts as delivered.
 
-At the slow corner the ``core`` tree has an insertion delay of 380 ps from the converter clock pins, through the rate mux, and the ``tx`` tree 350 ps from ``clk_tx``, which matches the neighbours' flops on the transmit bus, each within 5 ps. Skew within each tree is at most 80 ps. Measured on the release build (r19), as the mean late arrival at the registers without derates, in ps:
+At the slow corner the ``core`` tree has an insertion delay of 380 ps from the converter clock pins, through the rate mux, and the ``tx`` tree 350 ps from ``clk_tx``, which matches the neighbours' flops on the transmit bus, each within 5 ps. Skew within each tree is at most 80 ps. Measured on the release build (r19, and the same in r26), as the mean late arrival at the registers without derates, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -173,4 +173,4 @@ The reset synchronizers and the converter-side flops of the rate control are not
 Power
 -----
 
-The supply pins, ``VDD`` and ``VSS``, are straps on M9 across the whole block. M8 and M9 carry only power, and signals inside the block stop at M7. The block's own static drop from its M9 pins to the cells stays within 3% of 0.63 V (18.9 mV) per rail: 2.62% on VDD and 2.40% on VSS in the release build (r19), with ideal supplies at the pins, so the drop of the chip's grid above those pins must be budgeted separately. The sign-off power analysis of the release build (r19), with the activity of the testbench's workload run, gives 169.1 mW in wide mode at TT, of which the macros take 133.6 mW and leakage 2.3 mW. The planning estimate had been about 87 mW. The macros' share rests on their typical-only views, and glitch power is left out because the activity comes from a run without cell delays.
+The supply pins, ``VDD`` and ``VSS``, are straps on M9 across the whole block. M8 and M9 carry only power, and signals inside the block stop at M7. The block's own static drop from its M9 pins to the cells stays within 3% of 0.63 V (18.9 mV) per rail: 2.62% on VDD and 2.40% on VSS in the release build (r19 and r26), with ideal supplies at the pins, so the drop of the chip's grid above those pins must be budgeted separately. The sign-off power analysis of the release build (r19 and r26), with the activity of the testbench's workload run, gives 169.1 mW in wide mode at TT, of which the macros take 133.6 mW and leakage 2.3 mW. The planning estimate had been about 87 mW. The macros' share rests on their typical-only views, and glitch power is left out because the activity comes from a run without cell delays.

@@ -294,3 +294,14 @@ Every run of the flow that decided something, newest last. Up to r04 timing is a
      -
      -
      - `r25_resets.rst`
+   * - r26
+     - ``82e6edf``
+     - release 1.0: ``make signoff`` from a clean clone and ``signoff run --release``, both SIGNOFF PASS; the same DEF as r19 at all 18 stages
+     - +16.4
+     - 0
+     - +10.3 (every mode, FF)
+     - 0
+     - 0 (router and deck)
+     - 15,402 with macros
+     - 55.57%
+     - `r26_release.rst`
