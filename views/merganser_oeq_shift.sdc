@@ -9093,12 +9093,12 @@ set_case_analysis 1 [get_pins {u_ref_tap/wp_gray[4]$_SDFF_PP0_/SE}]
 set_case_analysis 1 [get_pins {u_ref_tap/wp_gray[5]$_SDFF_PP0_/SE}]
 set_timing_derate -early 0.9500
 set_timing_derate -late 1.0500
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeregfile_128x64/fakeregfile_128x64}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeregfile_128x64/fakeregfile_128x64}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram_32x46/fakeram_32x46}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram_32x46/fakeram_32x46}]
+set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeregfile_128x64/fakeregfile_128x64}]
+set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeregfile_128x64/fakeregfile_128x64}]
 ###############################################################################
 # Design Rules
 ###############################################################################

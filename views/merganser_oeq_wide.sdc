@@ -6639,12 +6639,12 @@ set_case_analysis 0 [get_ports {scan_mode}]
 set_case_analysis 0 [get_pins {u_rate_ctrl.u_core_mux.u_or/B}]
 set_timing_derate -early 0.9500
 set_timing_derate -late 1.0500
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeregfile_128x64/fakeregfile_128x64}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeregfile_128x64/fakeregfile_128x64}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram_32x46/fakeram_32x46}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram_32x46/fakeram_32x46}]
+set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeregfile_128x64/fakeregfile_128x64}]
+set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeregfile_128x64/fakeregfile_128x64}]
 ###############################################################################
 # Design Rules
 ###############################################################################
