@@ -2,10 +2,10 @@
 """Times the block's ports through its Liberty models and compares them with the block's own timing.
 
 For each mode and corner the model's cell is placed alone in a top and timed in sta against the
-constraints that sign-off timed the block with (its effective.sdc). The worst setup and hold slack of
-each port group is compared with the block's, from a session set up as sign-off's and held to sign-off's
-own figures (sta.tsv). A difference over the tolerance fails unless KNOWN explains it and the block
-session confirms the figure that the explanation predicts.
+constraints that sign-off timed the block with (its effective.sdc). The setup and hold slack of every
+port is compared with the block's, from a session set up as sign-off's and held to sign-off's own
+figures (sta.tsv), and so is the worst port of each group. A difference over the tolerance fails unless
+KNOWN explains it and the block session confirms the figure that the explanation predicts for that port.
 usage: model_ports.py [--views DIR] [--signoff DIR] [--out DIR] [--reuse-block] [MODE:CORNER ...]
 """
 import argparse
@@ -28,6 +28,12 @@ GROUPS = [("obs_data, obs_valid", "input", r"^obs_(data\[\d+\]|valid)$"),
           ("fab_out_*, fab_in_ready", "output", r"^(fab_out_(data\[\d+\]|valid)|fab_in_ready)$"),
           ("scan_out", "output", r"^scan_out\[\d+\]$")]
 
+# Ports outside the groups, which neither side gives a budget check
+OUTSIDE = [(r"^(VDD|VSS)$", "supply pins"),
+           (r"^clk_\w+$", "clock inputs, which carry the clocks at the top"),
+           (r"^rst_\w+_n$", "asynchronous resets, which the constraints give no input delay and bound only by "
+                            "set_max_delay to their synchronizers, so the top has no check at them")]
+
 # What the model leaves out by construction. Each cause names the figure of the block session that the
 # model must then reproduce within the tolerance, in place of sign-off's.
 OCV = ("write_timing_model sets the SDC's derates aside, so a setup or hold value holds the nominal "
@@ -36,11 +42,12 @@ OCV = ("write_timing_model sets the SDC's derates aside, so a setup or hold valu
        "own derates on its drivers added (the top timed again without derates gives them).")
 CRPR = ("The model times each input from an unclocked arrival, so a check arc cannot give back the clock "
         "reconvergence credit that the block's input path gets between the reference register's clock and "
-        "the capture clock. The model matches the block's nominal slack less its nominal CRPR credit, port "
-        "by port.")
-LATE_OUTPUT = ("The model has one clock-to-output arc, from the late path, which the top derates by 0.95 for "
-               "hold. It matches the block's nominal late arrival derated so, against sign-off's hold "
-               "requirement, and is optimistic by the spread between the late and early paths.")
+        "the capture clock. The model matches the worst path from the port in the nominal block timed with "
+        "CRPR off, port by port.")
+LATE_OUTPUT = ("The model has one clock-to-output arc an edge, from the late path, which the top derates early "
+               "for hold. At each port and edge it matches the block's nominal late arrival derated so, against "
+               "sign-off's hold requirement for that edge, and is optimistic by the spread between the late and "
+               "early paths.")
 KNOWN = {
     ("input", "setup"): [("ocv", OCV), ("crpr", CRPR)],
     ("input", "hold"): [("ocv", OCV), ("crpr", CRPR)],
@@ -123,6 +130,7 @@ def block_session(mode, corner, signoff, out_dir):
               f"source constraints/merganser_oeq_{mode}.sdc",
               f"set out [open {{{result}}} w]",
               BLOCK_PROCS,
+              "emit_loads",
               "emit_state ocv",
               "# OCV off, the macros' typical-only derate too",
               "set_timing_derate -early 1.0",
@@ -131,6 +139,8 @@ def block_session(mode, corner, signoff, out_dir):
               "  set_timing_derate -cell_delay -early 1.0 $cell",
               "  set_timing_derate -cell_delay -late 1.0 $cell",
               "}",
+              "# CRPR off too, as in a check arc of the model",
+              "sta::set_crpr_enabled 0",
               "emit_state nominal",
               "puts $out end",
               "close $out"]
@@ -159,42 +169,52 @@ proc emit_state { tag } {
     }
   }
   foreach side { max min } {
-    set ports_seen [dict create]
 
     # Sign-off's own list, the worst path of each endpoint in each path group
     if { $tag eq "ocv" } {
       foreach end [sta::find_timing_paths -path_delay $side -group_path_count 100000000] {
         set port [port_of $end]
         if { $port ne "" } {
-          dict set ports_seen $port 1
-          emit_end $tag $side $port 0 $end
+          emit_end $tag $side $port signoff either $end
         }
       }
     }
 
-    # Several paths an endpoint, so that a port path behind a worse internal one is seen too
-    foreach end [sta::find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 8 \
-                   -unique_paths_to_endpoint] {
-      set port [port_of $end]
-      if { $port ne "" } {
-        dict set ports_seen $port 1
-        emit_end $tag $side $port 1 $end
-      }
-    }
-
-    # Inputs whose every path is behind eight others at its endpoints
+    # The worst path from each input. A search by endpoint is not enough, because at a decoder
+    # register the paths from fab_in_valid come first and one from a data bit can be the tenth.
     foreach port [all_inputs -no_clocks] {
-      set port [get_full_name $port]
-      if { [dict exists $ports_seen $port] } {
-        continue
-      }
-      foreach end [sta::find_timing_paths -from [get_ports $port] -path_delay $side -group_path_count 1 \
-                     -endpoint_path_count 1] {
+      set name [get_full_name $port]
+      foreach end [sta::find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
         if { [$end check_role] ni { recovery removal } } {
-          emit_end $tag $side $port 1 $end
+          emit_end $tag $side $name port either $end
         }
       }
     }
+
+    # Each output edge apart, since the model has one arc an edge
+    foreach port [all_outputs] {
+      set name [get_full_name $port]
+      foreach edge { rise fall } {
+        foreach end [sta::find_timing_paths -${edge}_to $port -path_delay $side -group_path_count 1 \
+                       -endpoint_path_count 1] {
+          emit_end $tag $side $name port $edge $end
+        }
+      }
+    }
+  }
+}
+
+# Timing arcs that leave each input, none where no cell reads the port
+proc emit_loads { } {
+  foreach port [all_inputs -no_clocks] {
+    set loads 0
+    set edges [[lindex [[sta::get_port_pin $port] vertices] 0] out_edge_iterator]
+    while { [$edges has_next] } {
+      $edges next
+      incr loads
+    }
+    $edges finish
+    puts $::out "loads\t[get_full_name $port]\t$loads"
   }
 }
 
@@ -212,48 +232,41 @@ proc port_of { end } {
   return ""
 }
 
-# The nominal input paths also give their CRPR credit, which only the path report shows
-proc emit_end { tag side port rank end } {
-  set credit -
-  if { $tag eq "nominal" && ![[$end pin] is_top_level_port] } {
-    sta::redirect_string_begin
-    sta::report_path_end $end
-    set text [sta::redirect_string_end]
-    # The report's slack must be the path's own, or its unit is not ps
-    if { ![regexp {(-?[\d.]+)\s+-?[\d.]+\s+clock reconvergence pessimism} $text -> credit]
-         || ![regexp {(-?[\d.]+)\s+slack \(} $text -> reported]
-         || abs($reported - [$end slack] * 1e12) > 0.01 } {
-      set credit none
-    }
-  }
-  puts $::out [join [list slack $tag $side $port $rank [expr { [$end slack] * 1e12 }] \
-    [expr { [$end data_arrival_time] * 1e12 }] [expr { [$end data_required_time] * 1e12 }] $credit] \t]
+proc emit_end { tag side port source edge end } {
+  puts $::out [join [list slack $tag $side $port $source $edge [expr { [$end slack] * 1e12 }] \
+    [expr { [$end data_arrival_time] * 1e12 }] [expr { [$end data_required_time] * 1e12 }]] \t]
 }
 """
 
 
 def read_block(path, references):
     """Reference arrivals {(tag, side, clock): ps}, the worst path of each port {(tag, side, port): (slack,
-    arrival, required, CRPR credit or None)}, and the slack of each port where it is the endpoint's worst, as sign-off lists it."""
-    arrivals, ends, first, ended = {}, {}, {}, False
+    arrival, required)}, the same for each output edge {(tag, side, port, edge): ...}, and the slack of
+    each port where it is the endpoint's worst, as sign-off lists it, and the arcs that leave each input."""
+    arrivals, ends, edges, first, loads, ended = {}, {}, {}, {}, {}, False
     for line in open(path):
         row = line.rstrip("\n").split("\t")
         if row[0] == "end":
             ended = True
+        elif row[0] == "loads" and len(row) == 3 and row[2].isdigit():
+            loads[row[1]] = int(row[2])
         elif row[0] == "arrival" and len(row) == 6:
             _, tag, side, clock, label, value = row
             if references.get(clock) != label:
                 fail(f"{path}: the block session took {label} as the reference of {clock}, sign-off "
                      f"{references.get(clock)}")
             arrivals[(tag, side, clock)] = float(value)
-        elif row[0] == "slack" and len(row) == 9:
-            _, tag, side, port, rank, slack, arrival, required, credit = row
-            key = (tag, side, port)
-            credit = abs(float(credit)) if re.match(r"-?[\d.]+$", credit) else None
-            if key not in ends or float(slack) < ends[key][0]:
-                ends[key] = (float(slack), float(arrival), float(required), credit)
-            if tag == "ocv" and rank == "0":
-                first[(side, port)] = min(float(slack), first.get((side, port), float(slack)))
+        elif row[0] == "slack" and len(row) == 9 and row[4] in ("signoff", "port") and \
+                row[5] in ("either", "rise", "fall"):
+            _, tag, side, port, source, edge, slack, arrival, required = row
+            path_end = (float(slack), float(arrival), float(required))
+            if (tag, side, port) not in ends or path_end[0] < ends[(tag, side, port)][0]:
+                ends[(tag, side, port)] = path_end
+            if edge != "either" and ((tag, side, port, edge) not in edges or
+                                     path_end[0] < edges[(tag, side, port, edge)][0]):
+                edges[(tag, side, port, edge)] = path_end
+            if tag == "ocv" and source == "signoff":
+                first[(side, port)] = min(path_end[0], first.get((side, port), path_end[0]))
         else:
             fail(f"{path}: cannot read '{line.strip()[:120]}'")
     if not ended:
@@ -263,7 +276,7 @@ def read_block(path, references):
             for side in ("max", "min"):
                 if (tag, side, clock) not in arrivals:
                     fail(f"{path}: no {tag} {side} arrival at the reference register of {clock}")
-    return arrivals, ends, first
+    return arrivals, ends, edges, first, loads
 
 
 # Model side
@@ -299,8 +312,8 @@ def top_constraints(sdc, arrivals):
     """The block's constraints for the top, in ns: the clocks on their ports, propagated, the derates,
     drivers and loads, and each port delay counted from the clock edge at the port. A -reference_pin
     delay gets the reference register's arrival, late for -max and early for -min, and an output
-    delay subtracts it."""
-    masters, out, port_clocks = {}, [], {}
+    delay subtracts it. Also the ports that case analysis holds and the top's early derate."""
+    masters, out, port_clocks, held, early = {}, [], {}, set(), 1.0
     for line in open(sdc):
         m = re.match(r"create_generated_clock -name (\w+) .*-master_clock \[get_clocks \{(\w+)\}\]", line)
         if m:
@@ -318,6 +331,10 @@ def top_constraints(sdc, arrivals):
                 (line.startswith("set_case_analysis") and "get_ports" in line) or \
                 re.match(r"set_timing_derate -(early|late) [\d.]+$", line):
             out.append(line)
+            if line.startswith("set_case_analysis"):
+                held.add(re.search(r"\{(.*)\}", line).group(1))
+            elif line.startswith("set_timing_derate -early"):
+                early = float(line.split()[-1])
         elif line.startswith(("set_input_delay", "set_output_delay")):
             m = re.match(r"(set_\w+_delay) (-?[\d.]+) -clock \[get_clocks \{(\w+)\}\] "
                          r"(-min|-max) (-add_delay )?(-reference_pin \[get_pins \{[^}]+\}\] )?(\[get_ports \{[^}]+\}\])$", line)
@@ -348,7 +365,7 @@ def top_constraints(sdc, arrivals):
             if [l.split()[2] for l in ours] != [l.split()[2] for l in theirs]:
                 fail(f"{sdc}: {clock} and its master {master} differ in {side} uncertainty")
     out.append("set_propagated_clock [all_clocks]")
-    return out, port_clocks
+    return out, port_clocks, held, early
 
 
 TOP_PROCS = r"""
@@ -379,7 +396,7 @@ def model_session(lib, sdc, arrivals, corner, out_dir):
              f"read_verilog {{{top}}}",
              "link_design top",
              "set_cmd_units -time ns -capacitance fF"]
-    constraints, port_clocks = top_constraints(sdc, arrivals)
+    constraints, port_clocks, held, early = top_constraints(sdc, arrivals)
     lines += constraints
     # Again without derates, to learn what the top's own derates on its drivers give
     lines += [TOP_PROCS, "emit_slacks derated",
@@ -402,13 +419,14 @@ def model_session(lib, sdc, arrivals, corner, out_dir):
     port_names = []
     for name, direction, width in ports:
         port_names += [(f"{name}[{i}]", direction) for i in range(width)] if width else [(name, direction)]
-    return slacks, port_names, port_clocks
+    return slacks, port_names, port_clocks, held, early
 
 
 # Comparison
 
-def predicted(causes, side, port, ends, arrivals, port_clocks, model):
+def predicted(causes, side, port, block, arrivals, port_clocks, model, early):
     """The model's slack at one port that the known causes predict from the block session."""
+    ends, edges = block
     clocks = port_clocks.get((side, port), set())
     if len(clocks) != 1:
         return None
@@ -417,29 +435,33 @@ def predicted(causes, side, port, ends, arrivals, port_clocks, model):
     if cause == "ocv":
         if ("nominal", side, port) not in ends or ("underated", side, port) not in model:
             return None
-        slack, _, _, credit = ends[("nominal", side, port)]
-        if "crpr" in causes:
-            if credit is None:
-                return None
-            slack -= credit
+        # The nominal session has CRPR off, which is the crpr cause
+        slack = ends[("nominal", side, port)][0]
         # The top counts from the derated reference arrival, the nominal block from its own
         shift = arrivals[("ocv", side, clock)] - arrivals[("nominal", side, clock)]
         drivers = model[(side, port)] - model[("underated", side, port)]
         return slack + (-shift if side == "max" else shift) + drivers
     if cause == "late_clock_to_output":
-        if ("nominal", "max", port) not in ends or ("ocv", "min", port) not in ends:
-            return None
-        late_arrival = ends[("nominal", "max", port)][1]
-        # An output's nominal setup arrival counts from the clock edge, as does the top's
-        return 0.95 * late_arrival - ends[("ocv", "min", port)][2]
+        figures = []
+        for edge in ("rise", "fall"):
+            if ("ocv", "min", port, edge) not in edges:
+                continue
+            if ("nominal", "max", port, edge) not in edges:
+                return None
+            late_arrival = edges[("nominal", "max", port, edge)][1]
+            # An output's nominal setup arrival counts from the clock edge, as does the top's
+            figures.append(early * late_arrival - edges[("ocv", "min", port, edge)][2])
+        return min(figures) if figures else None
     return None
 
 
-def compare(model, port_names, signoff, ends, first, arrivals, port_clocks):
-    """Rows of the table and the reasons for failing."""
-    rows, problems = [], []
+def compare(model, port_names, signoff, block, first, arrivals, port_clocks, held, early, loads):
+    """Rows of the table, every port's comparison and the reasons for failing."""
+    ends = block[0]
+    rows, ports, problems, grouped = [], [], [], set()
     for label, direction, pattern in GROUPS:
         members = [p for p, d in port_names if d == direction and re.match(pattern, p)]
+        grouped.update(members)
         row = {"group": label}
         for side, word in (("max", "setup"), ("min", "hold")):
             listed = [p for p in members if (side, p) in signoff]
@@ -450,28 +472,61 @@ def compare(model, port_names, signoff, ends, first, arrivals, port_clocks):
             timed = [p for p in members if ("ocv", side, p) in ends]
             only_block = [p for p in timed if (side, p) not in model]
             only_model = [p for p in members if (side, p) in model and p not in timed]
-            for ports, where in ((only_block, "the block times but the model does not"),
-                                 (only_model, "the model times but the block does not")):
-                if ports:
-                    problems.append(f"{label} {word}: {len(ports)} ports that {where}, for example {ports[0]}")
-            cell = {"model": None, "block": None, "difference": None, "cause": "", "ports": len(timed),
-                    "listed": len(listed)}
+            for missing, where in ((only_block, "the block times but the model does not"),
+                                   (only_model, "the model times but the block does not")):
+                if missing:
+                    problems.append(f"{label} {word}: {len(missing)} ports that {where}, for example {missing[0]}")
+            neither = [p for p in members if p not in timed and (side, p) not in model]
+            unread = [p for p in neither if p not in held and loads.get(p) == 0]
+            unexplained = [p for p in neither if p not in held and p not in unread]
+            if unexplained:
+                problems.append(f"{label} {word}: {len(unexplained)} ports that neither side times, that no case "
+                                f"analysis holds and that drive a cell, for example {unexplained[0]}")
+            both = [p for p in timed if (side, p) in model]
+            cell = {"model": None, "block": None, "difference": None, "cause": "", "compared": len(both),
+                    "held": len([p for p in neither if p in held]), "unread": unread, "worst": None,
+                    "worst_port": ""}
             row[word] = cell
-            if not timed or only_block:
+            if not both:
                 continue
-            cell["model"] = min(model[(side, p)] for p in timed)
-            cell["block"] = min(ends[("ocv", side, p)][0] for p in timed)
+            known = KNOWN.get((direction, word))
+            causes = [name for name, _ in known] if known else []
+            label_causes = "+".join(causes)
+
+            # Every port, against the block or its prediction, whichever is closer
+            failed = []
+            for port in both:
+                model_slack, block_slack = model[(side, port)], ends[("ocv", side, port)][0]
+                expected = predicted(causes, side, port, block, arrivals, port_clocks, model, early) if causes else None
+                if expected is not None and abs(model_slack - expected) <= abs(model_slack - block_slack):
+                    reference, verdict = expected, label_causes
+                else:
+                    reference, verdict = block_slack, "block"
+                if abs(model_slack - reference) > TOLERANCE:
+                    verdict = "FAIL"
+                    failed.append(port)
+                ports.append((label, word, port, model_slack, block_slack, expected, model_slack - reference, verdict))
+                if cell["worst"] is None or abs(model_slack - reference) > abs(cell["worst"]):
+                    cell["worst"], cell["worst_port"] = model_slack - reference, port
+            if failed:
+                worst = cell["worst_port"]
+                expected = [entry[5] for entry in ports if entry[:3] == (label, word, worst)][0]
+                problems.append(f"{label} {word}: {len(failed)} of {len(both)} ports neither match the block nor "
+                                f"{label_causes or 'a known cause'} within {TOLERANCE:.0f} ps, worst {worst}: model "
+                                f"{model[(side, worst)]:.1f} block {ends[('ocv', side, worst)][0]:.1f} predicted "
+                                f"{figure(expected) or 'none'}")
+
+            # The worst port of the group
+            cell["model"] = min(model[(side, p)] for p in both)
+            cell["block"] = min(ends[("ocv", side, p)][0] for p in both)
             cell["difference"] = cell["model"] - cell["block"]
             if abs(cell["difference"]) <= TOLERANCE:
                 continue
-            known = KNOWN.get((direction, word))
             if not known:
                 problems.append(f"{label} {word}: model {cell['model']:.1f} block {cell['block']:.1f} "
                                 f"({cell['difference']:+.1f} ps), no known cause")
                 continue
-            causes = [name for name, _ in known]
-            label_causes = "+".join(causes)
-            expected = [predicted(causes, side, p, ends, arrivals, port_clocks, model) for p in timed]
+            expected = [predicted(causes, side, p, block, arrivals, port_clocks, model, early) for p in both]
             if None in expected:
                 problems.append(f"{label} {word}: {cell['difference']:+.1f} ps, and the block session gives "
                                 f"no prediction for the known causes ({label_causes})")
@@ -483,27 +538,63 @@ def compare(model, port_names, signoff, ends, first, arrivals, port_clocks):
                 continue
             cell["cause"] = label_causes
         rows.append(row)
-    return rows, problems
+
+    # Ports outside the groups
+    outside = {}
+    for port, _ in port_names:
+        if port in grouped:
+            continue
+        reasons = [reason for pattern, reason in OUTSIDE if re.match(pattern, port)]
+        if port in held:
+            reasons.append("held by case analysis")
+        if not reasons:
+            problems.append(f"{port} is in no group and in no class that is left out")
+            continue
+        timed = [side for side in ("max", "min") if (side, port) in model]
+        if timed:
+            problems.append(f"{port} is left out ({reasons[0]}), but the top times it")
+        outside.setdefault(reasons[0], []).append(port)
+    return rows, ports, outside, problems
 
 
 def figure(value):
     return "" if value is None else f"{value:.1f}"
 
 
+def signed(value):
+    return "" if value is None else f"{value:+.1f}"
+
+
 def write_table(report, path):
     lines = []
-    for mode, corner, rows, problems in report:
+    for mode, corner, rows, ports, outside, problems in report:
         lines.append(f"{mode} {corner}")
-        lines.append("\t".join(["group", "ports", "model setup", "block setup", "difference", "predicted", "cause",
-                                "model hold", "block hold", "difference", "predicted", "cause"]))
+        header = ["group"]
+        for word in ("setup", "hold"):
+            header += [f"model {word}", f"block {word}", "difference", "predicted", "cause", "ports",
+                       "worst port after prediction", "at"]
+        lines.append("\t".join(header))
         for row in rows:
-            cells = [row["group"], f"{row['setup']['ports']}/{row['hold']['ports']}"]
+            cells = [row["group"]]
             for word in ("setup", "hold"):
                 cell = row[word]
-                cells += [figure(cell["model"]), figure(cell["block"]),
-                          "" if cell["difference"] is None else f"{cell['difference']:+.1f}",
-                          figure(cell.get("predicted")), cell["cause"]]
+                cells += [figure(cell["model"]), figure(cell["block"]), signed(cell["difference"]),
+                          figure(cell.get("predicted")), cell["cause"], str(cell["compared"]),
+                          signed(cell["worst"]), cell["worst_port"]]
             lines.append("\t".join(cells))
+        for row in rows:
+            for word in ("setup", "hold"):
+                if row[word]["held"]:
+                    lines.append(f"not compared: {row['group']} {word}, {row[word]['held']} ports held by case "
+                                 f"analysis, which neither side times")
+                if row[word]["unread"]:
+                    lines.append(f"not compared: {row['group']} {word}, {len(row[word]['unread'])} ports that no "
+                                 f"cell of the block reads ({', '.join(row[word]['unread'])})")
+        for reason, names in outside.items():
+            lines.append(f"not compared: {len(names)} ports ({', '.join(names)}), {reason}")
+        lines.append(f"compared: {len(ports)} port checks, {sum(1 for p in ports if p[7] == 'block')} closest to "
+                     f"the block and {sum(1 for p in ports if p[7] not in ('block', 'FAIL'))} to a known cause's "
+                     f"prediction within {TOLERANCE:.0f} ps, {sum(1 for p in ports if p[7] == 'FAIL')} failed")
         lines += [f"FAIL {problem}" for problem in problems]
         lines.append("")
     lines.append("Known causes:")
@@ -512,6 +603,17 @@ def write_table(report, path):
             lines.append(f"  {cause} ({direction} {word}): {text}")
     open(path, "w").write("\n".join(lines) + "\n")
     print("\n".join(lines))
+
+
+def write_ports(ports, path):
+    lines = ["# Generated by scripts/model_ports.py, slack in ps",
+             "\t".join(["group", "check", "port", "model", "block", "difference", "predicted",
+                        "after prediction", "verdict"])]
+    for label, word, port, model_slack, block_slack, expected, residual, verdict in ports:
+        lines.append("\t".join([label, word, port, f"{model_slack:.2f}", f"{block_slack:.2f}",
+                                f"{model_slack - block_slack:+.2f}", "" if expected is None else f"{expected:.2f}",
+                                f"{residual:+.2f}", verdict]))
+    open(path, "w").write("\n".join(lines) + "\n")
 
 
 def main():
@@ -537,14 +639,17 @@ def main():
         block_tsv = os.path.join(out_dir, "block.tsv")
         if not (args.reuse_block and os.path.isfile(block_tsv)):
             block_session(mode, corner, args.signoff, out_dir)
-        arrivals, ends, first = read_block(block_tsv, references)
-        model, port_names, port_clocks = model_session(lib, sdc, arrivals, corner, out_dir)
-        rows, problems = compare(model, port_names, signoff, ends, first, arrivals, port_clocks)
-        report.append((mode, corner, rows, problems))
+        arrivals, ends, edges, first, loads = read_block(block_tsv, references)
+        model, port_names, port_clocks, held, early = model_session(lib, sdc, arrivals, corner, out_dir)
+        rows, ports, outside, problems = compare(model, port_names, signoff, (ends, edges), first, arrivals,
+                                                 port_clocks, held, early, loads)
+        write_ports(ports, os.path.join(out_dir, "ports.tsv"))
+        report.append((mode, corner, rows, ports, outside, problems))
     write_table(report, os.path.join(args.out, "model_ports.txt"))
-    failed = sum(len(problems) for _, _, _, problems in report)
-    print(f"{'FAIL' if failed else 'PASS'} model_ports: {len(report)} runs, {failed} groups over "
-          f"{TOLERANCE:.0f} ps without a confirmed cause")
+    failed = sum(len(problems) for _, _, _, _, _, problems in report)
+    compared = sum(len(ports) for _, _, _, ports, _, _ in report)
+    print(f"{'FAIL' if failed else 'PASS'} model_ports: {len(report)} runs, {compared} port checks, {failed} "
+          f"groups or classes of ports over {TOLERANCE:.0f} ps without a confirmed cause")
     return 1 if failed else 0
 
 
