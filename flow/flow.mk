@@ -31,7 +31,7 @@ POWER_SETTINGS = $(addprefix -v ,PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH PDN_M8_P
 ORFS_SYNTH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk NUM_CORES=8 \
   "DONT_USE_CELLS=$(DONT_USE_LIST) $(SYNTH_DONT_USE)" RTL_FILE_LIST=$(RTL_FILE_LIST) FLOW_SDC=$(FLOW_SDC) synth
 
-.PHONY: synth outline floorplan global-place place scan cts route eco final gds handoff final-images ci-flow ci-checks check-floorplan flow-images flow-ir flow-congestion flow-clean
+.PHONY: synth outline floorplan global-place place scan cts route eco final gds handoff handoff-views final-images ci-flow ci-checks check-floorplan flow-images flow-ir flow-congestion flow-clean
 
 synth:
 	@$(STAGE) $(FLOW_DIR)/1_synth.odb $(FLOW_LOGS)/1_synth.log $(SYNTH_SETTINGS) \
@@ -125,8 +125,12 @@ gds: final
 	  $(FLOW_DIR)/6_final.def flow/gds.sh -- \
 	  bash flow/gds.sh
 
-# Hand-off views: GDS, abstract, netlist, parasitics, constraints and timing views by mode, pin order
+# Hand-off views: GDS, abstract, netlist, parasitics, constraints and timing views by mode, pin order.
+# handoff-views writes them from whatever final database FLOW_DIR holds, the ECO's too.
 handoff: gds
+	@$(MAKE) --no-print-directory handoff-views
+
+handoff-views:
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/merganser_oeq.gds
 	cp $(FLOW_DIR)/6_final.v $(HANDOFF_DIR)/merganser_oeq.v
