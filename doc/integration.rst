@@ -27,21 +27,27 @@ Hand-off views
    * - Pin order
      - each port with its edge, layer and position, in the order in which it is placed
 
-``make handoff`` writes all views from the routed database. The release run of release 1.0 (r26) wrote them from its build of commit ``82e6edf``, whose layout is the same as r19's to the last DEF byte. The LEF, the Liberty models, the SDC files and the pin order are committed in the project's ``views/`` folder, each marked as generated in its first line; the GDS, the netlist and the SPEF are build outputs. The netlist carries the 16 stitched scan chains. One extraction serves every corner, because the kit has one set of extraction rules; the timing views apply each corner's libraries to it.
+``make handoff`` writes all views from the routed database. The LEF, the Liberty models, the SDC files and the pin order are committed in the project's ``views/`` folder, each marked as generated in its first line; the GDS, the netlist and the SPEF are build outputs. The netlist carries the 16 stitched scan chains. One extraction serves every corner, because the kit has one set of extraction rules; the timing views apply each corner's libraries to it. Two ``make handoff`` runs from the same database, in checkouts at different paths and with environments of different sizes, give byte-identical views.
 
-Each Liberty model is written by ``write_timing_model`` in an OpenROAD session of its own for one mode at one corner (``flow/handoff_views.tcl``): that corner's libraries, the routed database, the extraction read before the mode's constraints, and every clock propagated, so the clock insertion of each tree is inside the model's arcs. With several corners in one session the fast model would take the slow clock-to-output. Before the model is written, the SDC's driving cell is taken off every input, because the top adds its own driver and the model writer would count the cell into every arc. Each input keeps the slew that the driver gives at its pin (35 ps on ``clk_obs_a`` at SS), because the arcs have no slew axis. The extraction is then read once more, so that the output arcs do not count the SDC's 4 fF load twice.
+Each Liberty model is written by ``write_timing_model`` in an OpenROAD session of its own for one mode at one corner (``flow/handoff_views.tcl``): that corner's libraries, the routed database, the extraction read before the mode's constraints, and every clock propagated, so the clock insertion of each tree is inside the model's arcs. With several corners in one session the fast model would take the slow clock-to-output. Before the model is written, the SDC's driving cell is taken off every input, because the top adds its own driver and the model writer would count the cell into every arc. The arcs have no slew axis, so each input is given the transition that makes its loads see the slew that the driver gives them in the block. The writer finds it by iteration, because OpenSTA degrades a transition set at the pin along the port wire as if from an ideal source (on ``clk_scan`` at SS, 29.6 ps at the pin gives the driver's 57.1 ps at the first clock buffer). The extraction is then read once more, so that the output arcs do not count the SDC's 4 fF load twice.
+
+Views of release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0.1 changes the views only, and its layout is the same DEF as release 1.0's. The LEF and the pin order are unchanged. In the SDC files the eight macro derate lines now stand in order of cell name. ``write_sdc`` gave them in the order of its library cell table, which changed from one session to the next, so a rebuild in another checkout did not match the committed files. No constraint changed. In the Liberty models every input has the transition described above, in place of the slew at its pin. The clock tree arcs of ``clk_obs_a`` and ``clk_obs_b`` come 1.0 to 1.8 ps earlier in wide and narrow mode, and those of every clock 1.0 to 2.7 ps earlier in shift mode, which is what release 1.0's models had too late against the block. Arcs from ``clk_tx`` and ``clk_fab`` in the functional modes move by less than 0.1 ps.
 
 The models must be timed with propagated clocks at the top. With an ideal clock, OpenSTA also takes the model's clock tree path off the capture clock and counts the insertion twice. The port budgets count from the reference register's late arrival for maximum delays and from its early arrival for minimum delays, so a top that gives the budgets of the table below must add the arrivals of the block's reference registers, which are 50 ps apart for ``core`` in wide mode at SS.
 
 The models leave out five things:
 
 * OCV inside the block. Every arc is nominal, and the top's derates act on the arc as a whole, so input setup and hold through a model come out 5 to 55 ps optimistic against the block's own timing.
-* A separate early clock-to-output. The model has one clock-to-output arc, from the late path, so output hold through a model is 11 to 25 ps optimistic. Hold across the block's edge must be timed flat, with the netlist and the SPEF.
+* A separate early clock-to-output. The model has one clock-to-output arc an edge, from the late path, so output hold through a model is 8 to 24 ps optimistic. Hold across the block's edge must be timed flat, with the netlist and the SPEF.
 * The generated ``core`` clock. It is removed before the model is written, because the model writer finds no arcs behind a generated clock. Its master, ``obs_a`` in wide mode and ``obs_b`` in narrow mode, reaches the core registers through the rate mux that the mode's case analysis sets.
 * A driving cell on the inputs, which the top adds.
 * Slow and fast views of the macros. The macros inside have typical views only, which the block's timing derates by 10%, so every arc through a macro is an estimate.
 
-Run r22 timed every model against the block's own port timing (``make model-ports``, ``scripts/model_ports.py``), with the results given there.
+``make model-ports`` (``scripts/model_ports.py``) times the ports through each model in a top of their own and compares every input and output, on setup and hold, with the routed block timed as sign-off times it. Each port must match the block within 5 ps, or match within 5 ps what one of the causes above predicts for that port from the block's own timing (OCV, the missing CRPR credit, and the late clock-to-output). Inputs that case analysis holds, the unread header bits ``fab_in_data[47:40]``, the clocks, the resets and the supply pins are not compared, and the check lists them with the reason. The input setup and hold and the output hold that a model gives are therefore not sign-off figures. Run r27 gives the results for the views of release 1.0.1.
+
 
 Clocks and resets
 -----------------
