@@ -77,3 +77,43 @@ The plan of Merganser-OEQ was reviewed before design work, by reviewers who had 
      - high
      - ``OFFSET`` holds a wide and a narrow offset per channel, and the restart latches the new rate's offset.
      - testbench rate-switch run with different offsets per rate
+
+Release 1.1: the fabric link's resets
+-------------------------------------
+
+Release 1.1 changes the reset scheme of the link crossing (*Merganser-OEQ interface*, section *Resets*). The change got the same review as the plan. The reviewer had no part in it and had only the statement of work, the plan and the change (the specification's new text and the RTL and constraint patches in ``eco/``). The cases worked were each reset at each step of a request and of a response, at both rates, both resets overlapping in each order, a rate switch in flight, a second ``rst_obs_n`` while a kept request is pending, and the timing, crossing, scan and reset-length side. Rows T1 and T2 are the faults of release 1.0 that the change fixes, and rows T3 to T5 come from the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - ``rst_obs_n`` alone reached the fabric half only through the crossing reset and its three-stage synchronizer, so ``fab_in_ready`` stayed 1 for up to five fab and five core cycles after the fall. At the narrow rate on an idle link, a ``REG_READ`` of ``STATUS`` offered 4 ns after the fall was taken and never answered, and the host, which does not see ``rst_obs_n``, waited for ever.
+     - high
+     - A reset synchronizer of ``rst_obs_n`` on ``clk_fab`` stops the decoder at the first ``clk_fab`` edge. A request of which a word was taken is kept on the fabric side and carried out after the resent image, so every request taken gets exactly one response unless ``rst_fab_n`` drops it.
+     - the patched copy's directed reset runs ``link_obs_{wide,narrow}_{write,read,capture}`` (``make eco-resets``), and the testbench reset runs, seeds 7 to 9; all fail on release 1.0
+   * - T2
+     - The link's output registers took ``rst_fab_n`` at the first ``clk_fab`` edge after the fall, so ``fab_in_ready`` was still 1 at that edge and a request word taken there was dropped.
+     - medium
+     - ``fab_in_ready`` and ``fab_out_valid`` are gated by the fabric side's reset synchronizer, whose flops are set with the reset, so both fall with ``rst_fab_n`` itself. The fabric's end of the link must be reset by the same source.
+     - directed reset runs ``link_fab_{wide,narrow}_{write,read,capture}``, which check both outputs 1 ps after the fall and every ``clk_fab`` edge while the reset is low
+   * - T3
+     - ``rst_fab_n`` alone while a ``RATE_SWITCH`` drains. The core half left the crossing reset as soon as the read pointer cleared, the switch then restarted the core anyway, and the fabric half took a ``REG_READ`` 7 ns into the core reset (663 of 11,520 swept cases at both rates). The dropped switch still moved the core to the new rate.
+     - medium
+     - The core half holds the crossing down while a switch is armed or requested (``switch_pending`` in ``core_quiet``), so the fabric half cannot leave the reset before the restart. The specification now says that a request dropped by ``rst_fab_n`` may already have taken effect in the core, a rate switch whose drain has begun among them.
+     - the review's own sweep (0 of 11,520 cases fail with the fix); no directed run of the project's covers a rate switch in flight at ``rst_fab_n`` yet
+   * - T4
+     - The integration notes still said that the fabric-side outputs follow ``rst_fab_n`` at the next ``clk_fab`` edge and that requests caught by a link reset must be offered again. A top that resets its router from another source would pulse ``rst_fab_n`` into live router flops.
+     - medium
+     - *Merganser-OEQ integration notes*, section *Clocks and resets*, give release 1.1's behaviour beside 1.0's and state that the fabric end must share ``rst_fab_n``.
+     - reading
+   * - T5
+     - The specification, the RTL comment and the constraint comment called the synchronizer's assertion a clear, where the flops are set (``SETN`` of ``DFFASRHQNx1``).
+     - low
+     - The three texts say set.
+     - reading

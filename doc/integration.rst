@@ -76,7 +76,24 @@ Clocks and resets
 
 Both converter clocks must run in wide and in narrow mode. The rate control runs on ``clk_obs_a`` and the glitch-free mux needs both sources to switch, so a stopped converter clock leaves a rate switch unfinished. The rate changes only through a ``RATE_SWITCH`` request. A ``clk_tx`` that stops or drifts during adaptation is seen as a slip, and the channel waits for a re-arm.
 
-The clocks must run while a reset is asserted, because the block's flops take a synchronous reset from a synchronizer in each domain. Each of ``rst_obs_n``, ``rst_tx_n`` and ``rst_fab_n`` must be held low for at least 20 ns. The resets can be asserted in any order and at any time, alone or together. What each one clears is listed in *Merganser-OEQ interface*, section *Resets*. A request whose response has not been taken in full when a reset of the link crossing arrives is dropped without a word offered twice, so the host must offer it again once ``fab_in_ready`` rises. The fabric-side outputs follow ``rst_fab_n`` at the first ``clk_fab`` edge after it falls, and a response word taken at that edge counts as delivered.
+The clocks must run while a reset is asserted, because the block's flops take a synchronous reset from a synchronizer in each domain. Each of ``rst_obs_n``, ``rst_tx_n`` and ``rst_fab_n`` must be held low for at least 20 ns. The resets can be asserted in any order, alone or together. What each one clears is listed in *Merganser-OEQ interface*, section *Resets*.
+
+The fabric link behaves differently at a reset in releases 1.0 (and 1.0.1, which has the same layout) and 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Release 1.0 and 1.0.1
+     - Release 1.1
+   * - ``rst_obs_n`` alone
+     - The link goes on for up to five fab and five core cycles after the fall (16.8 ns at the narrow rate). A request taken in that window, or whose response has not been taken in full when the reset reaches the fabric side, is dropped, and the host must offer it again once ``fab_in_ready`` rises.
+     - ``fab_in_ready`` is 0 from the first ``clk_fab`` edge after the fall. A request of which a word was taken is kept and answered after the reset, so the host no longer loses a request to ``rst_obs_n``. A response whose header was taken is cut, and ``fab_in_ready`` rising while the host still expects words of it is the notice.
+   * - ``rst_fab_n``
+     - The fabric-side outputs follow the reset at the first ``clk_fab`` edge after the fall. A request word taken at that edge is dropped, and a response word taken there counts as delivered.
+     - ``fab_in_ready`` and ``fab_out_valid`` fall with the reset itself, through the set pins of the fabric side's reset synchronizer. No word moves while the reset is low.
+
+In release 1.1 the fall of ``fab_in_ready`` and ``fab_out_valid`` at ``rst_fab_n`` is not timed, and the Liberty models have no arc from ``rst_fab_n`` to them. It is safe only because the fabric's end of the link is reset by the same ``rst_fab_n`` at the same time, so the top must reset the fabric router's port from that same source. A request that ``rst_fab_n`` drops may already have taken effect in the core (a rate switch whose drain has begun still completes).
 
 At the slow corner the ``core`` tree has an insertion delay of 380 ps from the converter clock pins, through the rate mux, and the ``tx`` tree 350 ps from ``clk_tx``, which matches the neighbours' flops on the transmit bus, each within 5 ps. Skew within each tree is at most 80 ps. Measured on the release build (r19, and the same in r26), as the mean late arrival at the registers without derates, in ps:
 

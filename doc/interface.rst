@@ -336,7 +336,7 @@ Fabric link
 
 Both directions use valid and ready. A word moves on a rising ``clk_fab`` edge where valid and ready are both 1. The block holds ``fab_out_data`` stable and ``fab_out_valid`` high until the word is taken, and expects the same of the fabric.
 
-The block handles one request packet at a time. ``fab_in_ready`` falls after the last word of a request and rises again only when the last word of its response has been taken, so responses come back in request order and never interleave. ``fab_in_ready`` is also 0 while either side of the link crossing is in reset, until the configuration image has been sent to the core again.
+The block handles one request packet at a time. ``fab_in_ready`` falls after the last word of a request and rises again only when the last word of its response has been taken, so responses come back in request order and never interleave. ``fab_in_ready`` is also 0 while either side of the link crossing is in reset, until the configuration image has been sent to the core again and a request kept across the reset has been carried on (see Resets). A rise of ``fab_in_ready`` while a response is still incomplete means that a reset has cut that response.
 
 Requests
 ~~~~~~~~
@@ -397,7 +397,7 @@ Any other opcode is a one-word request that gets a response with status 2. Heade
 Responses
 ~~~~~~~~~
 
-Every request gets exactly one response: a header with the opcode in ``[63:56]``, the tag in ``[55:48]``, a status in ``[47:40]`` and the number of data words that follow in ``[15:0]``. The other bits are 0.
+Every request gets exactly one response unless ``rst_fab_n`` drops it, and a reset can cut a response short (see Resets). A response is a header with the opcode in ``[63:56]``, the tag in ``[55:48]``, a status in ``[47:40]`` and the number of data words that follow in ``[15:0]``. The other bits are 0.
 
 .. list-table::
    :header-rows: 1
@@ -520,7 +520,7 @@ A ``RATE_SWITCH`` request drains and saves as for a channel switch. The response
 Resets
 ------
 
-Each reset asserts asynchronously and is released through a synchronizer in each domain that it clears. The clocks must run while a reset is asserted. Each reset must be held low for at least 20 ns, which covers every synchronizer, pipeline and handshake that it clears at the slowest clock.
+Each reset asserts asynchronously and is released through a synchronizer in each domain that it clears. The clocks must run while a reset is asserted. Each reset must be held low for at least 20 ns. The longest chain that a reset clears is that of ``rst_fab_n`` at the narrow rate, where the fabric half of the link crossing clears, the crossing reset reaches the core half, the core half clears and the synchronizers back into the fabric side flush, 16.8 ns in all. ``rst_obs_n`` reaches the fabric side at once through a synchronizer of its own, which lets go at the third ``clk_fab`` edge after the rise. It must be held until the crossing reset has also reached the fabric side, which takes at most five fab and five core cycles (16.8 ns at the narrow rate), so that the fabric side stays stopped from the fall until the whole crossing has left reset. 20 ns covers both.
 
 .. list-table::
    :header-rows: 1
@@ -529,22 +529,67 @@ Each reset asserts asynchronously and is released through a synchronizer in each
      - Clears
      - Keeps
    * - ``rst_obs_n``
-     - rate select (back to wide), core domain, coefficient store (zeroed after release), both halves of the link crossing (any request in flight gets no response)
-     - tx domain, the configuration image
+     - rate select (back to wide), core domain, coefficient store (zeroed after release), both halves of the link crossing
+     - tx domain, the configuration image, the request held on the fabric side
    * - ``rst_tx_n``
      - tx pipeline and write pointers (``tx_out_*`` low)
      - everything else; an adapting channel sees a slip
    * - ``rst_fab_n``
-     - configuration image (to reset values, not loaded), both halves of the link crossing
-     - core domain: the engine, the coefficients and the residual stream go on unchanged
+     - configuration image (to reset values, not loaded), both halves of the link crossing, the request held on the fabric side
+     - core domain: the engine, the coefficients and the residual stream go on unchanged, except that a rate switch whose drain has begun still completes
    * - core restart (rate switch)
      - core domain (the capture status bits too), both halves of the link crossing
      - rate select, coefficient store, tx domain, the configuration image
 
 ``rst_tx_n`` does not move ``bp``, so until the next snap word n goes on reading address a(n) and the two addresses before it, and gets whatever the buffer holds there: the word from before the reset where the new write pointer has not yet arrived, and the new word where it has. Where a write to one of these addresses lands less than 7 core cycles before core edge n, or up to 4 cycles after it, the residual of word n is undefined. The updates of the words before the freeze use the words read in this way. A slip that the monitor sees while a channel is starting takes effect when the settle ends, so the first word that can carry a residual still updates the coefficients as usual and the engine is frozen from the next word on.
 
-After a reset ends, the first request may be offered at once, or held from during the reset. It is taken at the first ``clk_fab`` edge at which ``fab_in_ready`` is 1, and is answered normally.
+Fabric link at a reset
+~~~~~~~~~~~~~~~~~~~~~~
 
-The fabric-side outputs are registered, so they follow ``rst_fab_n`` at the first ``clk_fab`` edge after it falls. A word that moves at that edge was launched before the reset: a request word taken there is dropped, and a response word taken there counts as delivered. From the second edge on, ``fab_in_ready`` and ``fab_out_valid`` are 0 until the reset has ended. The link crossing sees a core reset only through its synchronizers, so after ``rst_obs_n`` falls the fabric side goes on for up to five fab and five core cycles (16.8 ns at the narrow rate). A request taken in that window gets no response, and words of a response already in the FIFO can still be taken there. From the end of that window ``fab_in_ready`` and ``fab_out_valid`` are 0 until the reset has ended.
+This is the behaviour of release 1.1. The host sees ``rst_fab_n``, because its own end of the link is reset with it, but it does not see ``rst_obs_n`` or a core restart. The link therefore stops at once for ``rst_fab_n``, and for ``rst_obs_n`` it stops only at ``clk_fab`` edges and keeps every request word that it has taken.
 
-A request whose response has not been taken in full when a reset of the link crossing arrives is dropped. The words of its response that were taken before the reset reached the fabric side stay taken, the rest is never offered, and no response word is offered twice. The first response after the reset belongs to the first request taken after it. ``rst_tx_n`` alone does not touch the link, and a request in flight is answered. A request whose first word was taken before a core restart is kept on the fabric side and carried out after the image has been sent again, since the host cannot see the restart. ``rst_fab_n`` drops such a request. ``fab_out_data`` keeps the last word taken while ``fab_out_valid`` is 0, until a reset of the link crossing (any of the three resets, or the restart of a rate switch) clears it to 0.
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - ``fab_in_ready``
+     - ``fab_out_valid``
+     - Request in flight
+   * - ``rst_fab_n``, alone or with the others
+     - 0 from the fall
+     - 0 from the fall
+     - dropped
+   * - ``rst_obs_n`` without ``rst_fab_n``
+     - 0 from the first ``clk_fab`` edge after the fall
+     - words already in the FIFO can still be taken for up to five fab and five core cycles after the fall, then 0
+     - kept and carried out after the reset, unless a word of its response was taken
+   * - core restart
+     - already 0
+     - already 0, the FIFO is empty
+     - none
+   * - ``rst_tx_n`` alone
+     - as without a reset
+     - as without a reset
+     - answered
+
+Both outputs then stay 0 until the reset has ended and both halves of the link crossing have left it. ``fab_in_ready`` rises after that once the image has been sent again (when the host has written a register since the last ``rst_fab_n``), at once to take the data word of a request of which only the header was kept, and otherwise once a kept request has been answered in full. After a reset ends, the first request may be offered at once, or held from during the reset. It is taken at the first ``clk_fab`` edge at which ``fab_in_ready`` is 1, and is answered normally.
+
+``rst_fab_n`` drives ``fab_in_ready`` and ``fab_out_valid`` low through the fabric side's reset synchronizer, whose flops are set asynchronously, so both fall with the reset itself and no word moves at any ``clk_fab`` edge while the reset is low. This assumes that the fabric's end of the link is reset by the same source at the same time. An edge that comes within the block's set-to-output delay of the fall can still see either output at 1, and the fabric, being in reset itself, discards whatever it sees at that edge. The reset drops every request whose response has not been taken in full, including a kept request and a two-word request whose data word is still due. A dropped request may already have taken effect in the core. In particular a ``RATE_SWITCH`` whose drain the core has begun still switches the rate and restarts the core, and the channel is not started again afterwards, because the image is back at its reset values. The fabric's count of response words restarts with its own reset, and the first word offered after the reset is the header of the response to the first request taken after it. ``fab_in_valid`` may be high during the reset, and nothing is taken.
+
+For ``rst_obs_n`` the fabric side has a reset synchronizer of its own on ``clk_fab``. ``fab_in_ready`` is a registered output and is 0 from the first ``clk_fab`` edge after the fall. A word offered at that edge still moves, since ``fab_in_ready`` was 1 before it, and it is kept like any other word taken. A fall that comes within a setup time of that edge can be seen one edge later in silicon (never in a simulation without delays), which changes no outcome, because every word taken while ``fab_in_ready`` is 1 is kept. Response words are not stopped at the fall. The FIFO's valid is registered on the fabric side and goes on offering the words that it already holds until the crossing reset reaches the fabric side, and every word taken there counts. Stopping them at the fall would let the FIFO's valid, pointer and data registers see the reset at different edges, which could offer a word twice to a host that is not reset.
+
+The fabric side keeps a record of the request that it holds: its fields, whether its data word is still due, and whether a word of its response has been taken. Only ``rst_fab_n`` clears it. After ``rst_obs_n`` a request is carried on in two cases:
+
+- A two-word request of which only the header was taken. ``fab_in_ready`` rises after the reset to take its data word, and the request then goes on as usual.
+- A request of which every word was taken and no word of its response. It is handed to the core after the resent image as if its last word had been taken at the ``clk_fab`` edge at which ``fab_in_ready`` would otherwise have risen, so the hand-over comes at the second fab edge after that one (section Engine states). ``fab_in_ready`` stays 0 until its response has been taken in full.
+
+A kept request is carried out even if the core had already carried it out before the reset. ``rst_obs_n`` clears everything that a request changes in the core (the engine, the capture status, the coefficient store and the rate), and a kept ``REG_WRITE`` writes the same value into the image once more, so the outcome is that of one request taken after the reset. A kept ``REG_WRITE`` whose last word was taken before the first ``clk_fab`` edge after the fall is already in the resent image, so a channel start that it causes counts from that image's taking edge. One whose last word was taken at that edge reaches the core with the kept request itself. A request is kept across any number of ``rst_obs_n`` until a word of its response is taken. Every request that the link takes thus gets exactly one response, unless ``rst_fab_n`` drops it. For example, at the narrow rate on an idle link, a ``REG_READ`` of ``STATUS`` offered 4 ns after ``rst_obs_n`` falls is not taken at once, because ``fab_in_ready`` has fallen at the first ``clk_fab`` edge. It is held, taken when ``fab_in_ready`` rises after the reset, and answered. Had its header been taken at that first edge, the read would have been kept and answered after the resent image, with the ``STATUS`` of the restarted core.
+
+A response whose header has been taken, but not every data word, when ``rst_obs_n`` stops ``fab_out_valid`` is cut. The rest of it is never offered, and its request is not carried out again, because the host already has its header. ``fab_in_ready`` then rises after the reset while the host still expects words of that response. This never happens otherwise, since ``fab_in_ready`` rises only after the last word of a response has been taken, so the host takes it as notice that the response was cut and that its data is incomplete. The next word offered is the header of the response to the next request that the host sends. Only ``REG_READ``, ``COEF_READ`` and ``CAPTURE_READ`` carry data words, so only their responses can be cut, and a host that needs the data sends the request again. The block does not pad a cut response out to its length, because the host could not tell filler words from data.
+
+``rst_tx_n`` alone does not touch the link, and a request in flight is answered. A core restart reaches the fabric side through the crossing reset alone. No request can be in flight then, because ``fab_in_ready`` stays 0 from the last word of the ``RATE_SWITCH`` until the restart has finished, and the restart waits until the FIFO is empty. This holds after ``rst_fab_n`` as well, because the core half of the link crossing stays down from the start of a switch's drain until its restart, so the fabric side cannot leave the reset and take a request into the restart. While ``fab_out_valid`` is 0, ``fab_out_data`` holds the last word offered, which outside a reset is the last word taken, until a reset of the link crossing (any of the three resets, or the restart of a rate switch) clears it to 0.
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 differs on the link only. Its fabric-side outputs followed ``rst_fab_n`` at the first ``clk_fab`` edge after the fall, so a word could still move at that edge. A request word taken there was dropped, and a response word taken there counted as delivered. ``rst_obs_n`` reached the fabric side only through the crossing reset, so the link went on for up to five fab and five core cycles after the fall (16.8 ns at the narrow rate). A request taken in that window got no response, and neither did any request whose response had not been taken in full when the reset reached the fabric side, except a two-word request of which only the header had been taken, which was completed after the reset. The first response after the reset belonged to the first request taken after it.

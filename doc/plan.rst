@@ -428,7 +428,7 @@ The fabric side takes one request at a time. ``fab_in_ready`` falls after the la
 Resets
 ------
 
-Each reset asserts asynchronously and is released through a three-flop synchronizer in each domain that it clears. The other flops that need a reset take it synchronously from their domain's synchronizer, because no ASAP7 scan flop has an asynchronous reset. The link crossing between ``fab`` and ``core`` has one reset that both halves obey. On the fabric side it is ``fab_rst`` or the synchronized ``core_rst``, on the core side ``core_rst`` or the synchronized ``fab_rst``. Until both halves have left it ``fab_in_ready`` stays low, the FIFO is empty and no request is pending, so no word is replayed or lost.
+Each reset asserts asynchronously and is released through a three-flop synchronizer in each domain that it clears. The other flops that need a reset take it synchronously from their domain's synchronizer, because no ASAP7 scan flop has an asynchronous reset. The link crossing between ``fab`` and ``core`` has one reset that both halves obey. On the fabric side it is ``fab_rst``, the synchronized ``core_rst``, or ``rst_obs_n`` through a reset synchronizer of its own on ``fab``. On the core side it is ``core_rst`` or the synchronized ``fab_rst``. The host cannot see ``rst_obs_n``, so that direct path stops ``fab_in_ready`` at the first ``fab`` edge after the fall. A restart still reaches the fabric half through the crossing reset alone, which is enough because the link is idle then. The core half holds the crossing down from the start of a switch's drain until the restart, so a ``rst_fab_n`` during the drain cannot release the fabric half into the restart. Because the fabric's end of the link is reset with ``rst_fab_n``, ``fab_in_ready`` and ``fab_out_valid`` are gated by ``fab_rst`` and fall with the reset itself. Until both halves have left the reset, ``fab_in_ready`` stays low and the FIFO is empty. The fabric half keeps the request that it holds, with one flag for a data word still due and one for a request whose response has not begun, and only ``fab_rst`` clears them. After a core reset such a request is sent to the core again behind the resent image, so none is lost or answered twice.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,123 @@
+# Release 1.1: a functional ECO on the routed database of release 1.0.
+# The patches in eco/ go onto a copy of the sources, and the frozen design stays as it is.
+
+ECO_DIR = build/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_FLOW = $(ECO_DIR)/flow
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-src
+
+# Patched copy. The file lists, the design description and the constraints' source lines are pointed
+# at the copy, because they name their files from the project's root.
+eco-src:
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb model tests sim constraints scripts design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $$patch || \
+	    { echo "eco-src: $$patch does not apply"; exit 1; }; \
+	done
+	@sed -i -e 's:^rtl/:$(ECO_SRC)/rtl/:' $(ECO_SRC)/rtl/files.f
+	@sed -i -e 's:"rtl/:"$(ECO_SRC)/rtl/:' -e 's:"tb/:"$(ECO_SRC)/tb/:' -e 's:"sim/:"$(ECO_SRC)/sim/:' \
+	  -e 's:"tb":"$(ECO_SRC)/tb":' $(ECO_SRC)/design.json
+	@sed -i -e 's:^source constraints/:source $(ECO_SRC)/constraints/:' $(ECO_SRC)/constraints/*.sdc $(ECO_SRC)/constraints/*.tcl
+	@echo "eco-src: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
+
+# Work folder of the ECO's stages. Release 1.0's stage scripts run there unchanged, and there build/flow
+# is the ECO's flow folder and constraints/ the patched constraints.
+ECO_RUN = $(ECO_DIR)/run
+ECO_START = build/flow/6_final.odb
+ECO_IN_RUN = cd $(ECO_RUN) && FLOW_DIR=build/flow
+ECO_SDCS = $(addprefix $(ECO_SRC)/,$(MODE_SDCS))
+
+.PHONY: eco-run-dir eco-synth eco-cones eco-apply eco-closure eco-final eco-gds eco-handoff eco
+
+eco-run-dir: eco-src
+	@rm -rf $(ECO_RUN)
+	@mkdir -p $(ECO_RUN)/build $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	@ln -s $(CURDIR)/Makefile $(CURDIR)/verify.mk $(CURDIR)/signoff.mk $(CURDIR)/flow $(CURDIR)/scripts $(CURDIR)/eco \
+	  $(CURDIR)/tests $(CURDIR)/sim $(ECO_RUN)/
+	@ln -s $(CURDIR)/$(ECO_SRC)/constraints $(CURDIR)/$(ECO_SRC)/rtl $(ECO_RUN)/
+	@ln -s $(CURDIR)/$(ECO_FLOW) $(ECO_RUN)/build/flow
+	@ln -s $(CURDIR)/$(ECO_DIR) $(ECO_RUN)/build/eco
+
+# The patched RTL with release 1.0's synthesis settings
+eco-synth: eco-run-dir
+	@$(MAKE) --no-print-directory -C $(ECO_RUN) -f $(CURDIR)/flow/flow.mk synth FLOW_DIR=build/flow \
+	  WORK_HOME=./build/flow/orfs RTL_FILE_LIST=rtl/files.f FLOW_SDC=constraints/merganser_oeq_flow.sdc
+
+# Changed registers and outputs, and their new logic
+eco-cones: eco-synth
+	@$(STAGE) $(ECO_FLOW)/eco_signatures_1_0.tsv $(ECO_FLOW)/logs/eco_signatures.log -v SLOW_LIB_FILES \
+	  $(FLOW_DIR)/1_synth.odb eco/eco_cones.tcl -- \
+	  sh -c 'ECO_NETLIST=$(FLOW_DIR)/1_synth.odb ECO_SIGNATURES=$(ECO_FLOW)/eco_signatures_1_0.tsv \
+	    ECO_GOLD=$(ECO_FLOW)/eco_gold.v $(OPENROAD_RUN) eco/eco_cones.tcl'
+	@$(STAGE) $(ECO_FLOW)/eco_cones.txt $(ECO_FLOW)/logs/eco_cones.log -v SLOW_LIB_FILES \
+	  $(ECO_FLOW)/eco_signatures_1_0.tsv $(ECO_FLOW)/1_synth.odb eco/eco_cones.tcl -- \
+	  sh -c 'ECO_NETLIST=$(ECO_FLOW)/1_synth.odb ECO_SIGNATURES=$(ECO_FLOW)/eco_signatures_1_1.tsv \
+	    ECO_REFERENCE=$(ECO_FLOW)/eco_signatures_1_0.tsv ECO_GOLD=$(ECO_FLOW)/eco_gold.v ECO_CONES=$(ECO_FLOW)/eco_cones.txt \
+	    $(OPENROAD_RUN) eco/eco_cones.tcl'
+	@grep '^eco_cones:' $(ECO_FLOW)/logs/eco_cones.log
+
+# The patch on release 1.0's final database, placed and routed
+eco-apply: eco-cones
+	@$(STAGE) $(ECO_FLOW)/5_5_reroute.odb $(ECO_FLOW)/logs/eco_apply.log $(STAGE_SETTINGS) \
+	  $(ECO_START) $(ECO_FLOW)/eco_cones.txt $(ECO_SRC)/constraints/merganser_oeq_flow.sdc \
+	  $(ECO_SRC)/constraints/merganser_oeq_common.tcl $(ECO_SRC)/constraints/merganser_oeq_functional.tcl eco/eco_apply.tcl -- \
+	  sh -c '$(ECO_IN_RUN) ECO_START=$(CURDIR)/$(ECO_START) ECO_CONES=build/flow/eco_cones.txt $(OPENROAD_RUN) eco/eco_apply.tcl'
+	@grep '^eco:' $(ECO_FLOW)/logs/eco_apply.log
+
+# Release 1.0's closure, fill, reports and stream on the patched database
+eco-closure: eco-apply
+	@$(STAGE) $(ECO_FLOW)/5_6_closure.odb $(ECO_FLOW)/logs/5_6_closure.log $(STAGE_SETTINGS) \
+	  -v CLOSE_ROUNDS -v CLOSE_SETUP_MARGIN -v CLOSE_HOLD_MARGIN $(ECO_FLOW)/5_5_reroute.odb $(ECO_SDCS) \
+	  flow/closure.sh flow/closure_lib.tcl flow/closure_session.tcl flow/closure_apply.tcl flow/closure_extract.tcl \
+	  flow/clock_tools.tcl -- \
+	  sh -c '$(ECO_IN_RUN) bash flow/closure.sh $(OPENROAD_RUN)'
+
+eco-final: eco-closure
+	@$(STAGE) $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/logs/6_fill.log $(STAGE_SETTINGS) -v FILL_CELLS \
+	  $(ECO_FLOW)/5_6_closure.odb flow/fill.tcl flow/clock_tools.tcl -- \
+	  sh -c '$(ECO_IN_RUN) $(OPENROAD_RUN) flow/fill.tcl'
+	@cd $(ECO_RUN) && FLOW_DIR=build/flow STAGE_INPUTS="$(STAGE_SETTINGS) build/flow/6_final.odb build/flow/6_final.spef \
+	  $(MODE_SDCS) flow/final_report.tcl flow/final_reports.sh flow/closure_lib.tcl flow/clock_tools.tcl" \
+	  bash flow/final_reports.sh $(OPENROAD_RUN) flow/final_report.tcl
+
+eco-gds: eco-final
+	@$(STAGE) $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/logs/6_gds.log -v GDS_ALLOW_EMPTY -v ADDITIONAL_LEFS \
+	  $(ECO_FLOW)/6_final.def flow/gds.sh -- \
+	  sh -c 'FLOW_DIR=$(ECO_FLOW) bash flow/gds.sh'
+
+eco: eco-gds
+
+# Hand-off views of the ECO's layout, by release 1.0's writer
+eco-handoff: eco-gds
+	@$(MAKE) --no-print-directory -C $(ECO_RUN) -f $(CURDIR)/Makefile handoff-views FLOW_DIR=build/flow HANDOFF_DIR=build/eco/handoff
+
+# Our own simulations of the patched RTL, each from the patched copy with its file list made absolute
+ECO_RTL_FILES = $$(sed 's:^:$(CURDIR)/:' $(ECO_SRC)/rtl/files.f)
+
+.PHONY: eco-sims eco-xprop eco-rate-switch eco-resets eco-checks eco-model-ports eco-signoff
+
+eco-sims: eco-xprop eco-rate-switch eco-resets
+
+eco-xprop: eco-src
+	@RTL_FILES="$(ECO_RTL_FILES)" BUILD=$(CURDIR)/$(ECO_DIR)/own/xprop bash $(ECO_SRC)/tests/xprop/run.sh
+
+eco-rate-switch: eco-src
+	@RTL_FILES="$(ECO_RTL_FILES)" BUILD=$(CURDIR)/$(ECO_DIR)/own/rate_switch bash $(ECO_SRC)/tests/rate_switch/run.sh
+
+eco-resets: eco-src
+	@RTL_FILES="$(ECO_RTL_FILES)" BUILD=$(CURDIR)/$(ECO_DIR)/own/resets bash $(ECO_SRC)/tests/resets/run.sh
+
+# Our own checks of the ECO's final database, as for release 1.0
+eco-checks:
+	@$(MAKE) --no-print-directory -C $(ECO_RUN) -f $(CURDIR)/Makefile -k own-checks FLOW_DIR=build/flow OWN_DIR=build/eco/own
+
+eco-model-ports:
+	@$(MAKE) --no-print-directory model-ports MODEL_VIEWS=$(ECO_DIR)/handoff MODEL_SIGNOFF=build/signoff/eco \
+	  MODEL_PORTS_DIR=$(ECO_DIR)/own/model_ports
+
+eco-signoff: eco-handoff
+	signoff run signoff/merganser_oeq_eco.toml --out build/signoff/eco
