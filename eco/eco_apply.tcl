@@ -496,26 +496,42 @@ foreach inst $added {
 write_db $flow_dir/eco_1_patch.odb
 
 # Only the touched nets are routed again: their old wires go, and every other wire stays. The router
-# follows only the changes that it sees after its incremental start (it crashed on nets that were
-# destroyed after it had marked them), so each touched net gets one pin reconnected there.
+# follows only the changes that it sees after its incremental start, so each touched net of 1.0 gets
+# one pin reconnected there, and the pins of each new net move to a net made there. Nets are destroyed
+# only after the router's end, because it crashed on nets destroyed while it had them marked.
 global_route -start_incremental
 set rerouted 0
+set emptied {}
 dict for { id flag } $touched {
   set net [odb::dbNet_getNet $block $id]
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
-  set iterm [lindex [$net getITerms] 0]
-  if { $iterm ne "" } {
-    $iterm disconnect
-    $iterm connect $net
+  set name [$net getName]
+  if { [string match eco_* $name] } {
+    $net rename ${name}_before_routing
+    set fresh [odb::dbNet_create $block $name]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    lappend emptied $net
+  } else {
+    set iterm [lindex [$net getITerms] 0]
+    if { $iterm ne "" } {
+      $iterm disconnect
+      $iterm connect $net
+    }
   }
-  puts $report "rerouted: [$net getName]"
+  puts $report "rerouted: $name"
   incr rerouted
 }
 note "$rerouted nets to route again"
 close $report
 global_route -end_incremental -congestion_report_file $flow_dir/reports/eco_congestion.rpt
+foreach net $emptied {
+  odb::dbNet_destroy $net
+}
 detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 write_db $flow_dir/eco_2_routed.odb
 if { ![design_is_routed -verbose] } {

@@ -305,3 +305,14 @@ Every run of the flow that decided something, newest last. Up to r04 timing is a
      - 15,402 with macros
      - 55.57%
      - `r26_release.rst`
+   * - r27
+     - ``a2206a8``, ``52bfe1f``
+     - release 1.0.1: ``make signoff`` from a clean clone at another path, SIGNOFF PASS with ``rebuilt`` 14 of 14; ``signoff run --release`` SIGNOFF PASS; the same DEF as r26 at all 18 stages
+     - +16.4
+     - 0
+     - +10.3 (every mode, FF)
+     - 0
+     - 0 (router and deck)
+     - 15,402 with macros
+     - 55.57%
+     - `r27_release_1_0_1.rst`

@@ -8,11 +8,11 @@ Merganser-OEQ is the observation-path adaptive equalizer of an eight-transmit wi
 
 The capture buffers stand along the north edge, the reference buffers in two groups on the west and east edges, and the coefficient store in the middle of the logic. Both pictures are written by `make final-images` (`flow/layout_images.tcl`) and show r19's layout, which the release run rebuilt to the same DEF.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is the code of commit `82e6edf`; the commits after it add only run records and documents. Its release run, r26, was `make signoff` in a clean clone placed beside the lock, with an empty `build/`, followed by `signoff run signoff/merganser_oeq.toml --release`. Both gave **SIGNOFF PASS** with 31 checks passed and the lock compared, the release run with all eleven faults of this design caught, and every own check and simulation passed on the same build. The run rebuilt the layout of r19 to the same DEF after every one of the 18 stages, as did a third build of the same flow (the checksums are in `runs/r26_release.rst`), so the figures below are those of r26 and equal r19's. `signoff/pending` is empty.
+Release 1.0.1 is release 1.0's layout with hand-off views that rebuild the same in any checkout. The layout, RTL, testbench, constraints and flow stages are release 1.0's, and the release run rebuilt the same DEF after every one of the 18 stages. Its release run, r27, was `make signoff` in a clean clone of commit `a2206a8` at another path than the one where the committed views were written, beside the lock and with an empty `build/`. Sign-off gave **SIGNOFF PASS** with 31 checks passed, the lock compared and `rebuilt` 14 of 14, and every own check and simulation passed. The model-ports step of that commit failed on an error in its own predictions that the next commit fixed, so the clone was brought to commit `52bfe1f`, which changes no flow input, and `make model-ports` and `signoff run signoff/merganser_oeq.toml --release` then passed on the same build (r27). `signoff/pending` is empty.
 
-| Target (the specification's) | Measured in r26 |
+| Target (the specification's) | Measured in r27 (the same as r26) |
 |---|---|
 | Clock 1105.92 MHz (904.2 ps) at SS | setup +16.4 ps in wide and narrow, +5,868 ps in shift (TNS 0); the closure stage's target is +15 ps |
 | Hold, 8 ps uncertainty, closes at FF | +10.3 ps in every mode at FF; the closure stage's target is +10 ps |
@@ -29,7 +29,7 @@ Release 1.0 is the code of commit `82e6edf`; the commits after it add only run r
 | Adaptation loop at most 9 cycles | 6 cycles by construction (`doc/plan.rst`) |
 | Observation to residual at most 8 cycles | 4 cycles by construction (`doc/plan.rst`) |
 
-Sign-off slack of r26 in ps, per mode and corner:
+Sign-off slack of r27 in ps, per mode and corner:
 
 | Mode | Setup SS | Setup TT | Setup FF | Hold SS | Hold TT | Hold FF |
 |---|---|---|---|---|---|---|
@@ -37,9 +37,27 @@ Sign-off slack of r26 in ps, per mode and corner:
 | narrow | +16.4 | +209.9 | +311.2 | +29.5 | +18.1 | +10.3 |
 | shift | +5,868.3 | +6,060.8 | +6,160.5 | +26.9 | +18.1 | +10.3 |
 
-Signed off: the layout, its timing in all three modes at SS, TT and FF, the function (bench, coverage, mutants and the gate-level runs), equivalence, crossings, the power grid and drop, DRC and LVS, the hand-off views against the rebuilt ones, and this design's faults. The project's own checks pass on the same build: skew and insertion, floorplan, SLVT share, the scan shift through all 16 chains, the four-state and rate-switch simulations, the directed reset runs, the comparison of the flow's timing with sign-off's, and the ports timed through every Liberty view against the block (r22).
+Signed off: the layout, its timing in all three modes at SS, TT and FF, the function (bench, coverage, mutants and the gate-level runs), equivalence, crossings, the power grid and drop, DRC and LVS, the hand-off views against the rebuilt ones, and this design's faults (11 of 11 in the release run). The project's own checks pass on the same build: skew and insertion, floorplan, SLVT share, the scan shift through all 16 chains, the four-state and rate-switch simulations, the directed reset runs, the comparison of the flow's timing with sign-off's, and every port timed through every Liberty view against the block.
 
-What stays open is listed under *Open* below: the macros' typical-only timing views, five mutant survivors that no test at the ports can see, the clock slew margin at TT, and the small errors of the Liberty views that r22 measured.
+What changed from release 1.0 is the views only, and the integration notes say how:
+
+- The SDC views list the macro derates in order of cell name. `write_sdc` gave them in an order that changed from one session to the next, which failed `rebuilt` in any other checkout.
+- Each input of the Liberty models has the transition that makes its loads see the slew of the block's driver. The clock pins were timed 1.0 to 2.7 ps late.
+- `make model-ports` compares every port, with each port's own prediction. The misses of single ports up to 73 ps that r22 had not traced were errors in the script's predictions.
+- `scripts/install_deps.sh` installs pytest for the `python3` on the PATH.
+
+Release 1.0's own record is r26 (commit `82e6edf`), with the same layout and figures.
+
+## Release 1.1, in progress
+
+Release 1.1 changes what the fabric link does at a reset, as a functional ECO on release 1.0.1's layout, so that no request taken by the link is lost to `rst_obs_n` and no word moves while `rst_fab_n` is low. It is not signed off. What exists at this commit:
+
+- The specification of the link at each reset (*Merganser-OEQ interface*, section *Resets*), and its review (`doc/design_review.rst`, rows T1 to T5). The review's rate-switch finding is fixed in the patch.
+- The RTL, constraint, testbench and reset-run changes as patches in `eco/`, which `make eco-src` applies to a copy. On that copy the bench passes 18 of 18 items, coverage and mutants pass at release 1.0's bars (the same five survivors), and the 28 directed reset runs pass. The 12 new link runs fail on release 1.0's RTL, which is their bad input.
+- `make eco-cones` finds the registers and outputs whose logic changes: 112 of 7,680, with 412 gates of new logic. Values under 4,096 patterns find 110 of them, and a Yosys proof of the 1,057 cones that differ only in structure finds the other two.
+- `make eco-apply` builds those cones on release 1.0's final database, places them without moving a cell of 1.0 and routes only the touched nets. Its first routed database has hold misses of up to 168 ps at FF on the new cones (estimated from placement), because the new logic has none of the hold buffers that 1.0's repair gave the old.
+
+Open for 1.1: hold repair of the new cones and a second routing round, the closure stage, fill and GDS on the patched database, the ECO's sign-off (`signoff/merganser_oeq_eco.toml`) with its goals, its views and model-ports, and `make signoff` running the ECO after release 1.0.
 
 ## Build and test
 
@@ -47,7 +65,7 @@ The test command, which `.ci/run` calls after `scripts/install_deps.sh`, is
 
     make ci
 
-It runs the reference model's tests, the unit tests, the testbench through the sign-off command (`signoff run signoff/merganser_oeq.toml --only lock,design,bench,coverage,mutants`), the TAPS 4 simulation, the four-state, rate-switch and directed reset simulations, the flow through global placement with its checks, the floorplan and scan check on the stitched database, and `signoff run --early` on the placed database. It ends with a line `steps: N passed, M failed`. On a clean clone of commit `82e6edf` with an empty HOME it passed all 10 steps in about 30 minutes.
+It runs the reference model's tests, the unit tests, the testbench through the sign-off command (`signoff run signoff/merganser_oeq.toml --only lock,design,bench,coverage,mutants`), the TAPS 4 simulation, the four-state, rate-switch and directed reset simulations, the same sign-off items and the directed reset runs on release 1.1's patched copy (`make eco-bench-check eco-resets`), the flow through global placement with its checks, the floorplan and scan check on the stitched database, and `signoff run --early` on the placed database. It ends with a line `steps: N passed, M failed`. On a clean clone of commit `dd3f792` with an empty HOME it passed all 12 steps in 42 minutes, while other runs shared the machine (r27).
 
 `make signoff` rebuilds the flow from a clean `build/flow` to the final database and GDS, writes the hand-off views, runs the whole sign-off (`signoff run signoff/merganser_oeq.toml`), then the project's own checks and simulations, the comparison of the flow's final timing with sign-off's (`make correlation`) and the ports timed through each Liberty view (`make model-ports`). In r26 the flow took 2 hours 6 minutes from an empty `build/` to the GDS at 8 threads, the views 4 minutes and the sign-off run 16 minutes, and the whole target 2 hours 57 minutes. The own checks cover what the sign-off command does not measure: skew and insertion per domain, mode and corner (`scripts/clock_tree.tcl`), utilization, outline and the floorplan targets on the final database (`scripts/check_floorplan.tcl`), the SLVT share (`scripts/vt_share.tcl`), the scan shift through every chain of the final netlist (`tests/scan`), the rate switch (`tests/rate_switch`), the four-state simulation after reset (`tests/xprop`) and the directed reset runs (`tests/resets`).
 
@@ -78,9 +96,10 @@ The testbench's eleven runs pass through the sign-off command, bit-exact against
 ## Open
 
 - The fakeram and fakeregfile timing views are typical only, so every path through a macro is an estimate (derated by 10%), and the macros' power is the specification's figure.
-- Five mutants survive that change nothing the specification defines at the ports (8, 95, 96, 97 and 106; r05 and r23 give the reasons).
+- Five mutants survive that change nothing the specification defines at the ports (8, 95, 96, 97 and 106; r05 and r23 give the reasons). The same five survive on release 1.1's patched copy, where 97 is numbered 98.
+- Release 1.1 is not signed off (see above). No directed run of the project's covers a rate switch in flight at `rst_fab_n`, the case of review row T3, which only the review's own sweep covered.
 - Clock slew at TT is 57.3 ps at `u_capture/ram_enable[0]`, against sign-off's 60 ps (r17: 48.2 ps). Nothing in the flow aims at clock slew after the ECO's leaf buffer moves.
-- The Liberty views time their clock pins 1.9 ps (`clk_obs_a`) to 4.4 ps (`clk_scan`) late at SS, because the view writer sets the driver's slew at the port rather than at the first clock buffer. `make model-ports` compares only each port group's worst port, and single ports that are not the worst of their group miss by up to 73 ps on the pessimistic side (`fab_in_data[8]` setup). Input setup and hold and output hold through the views are optimistic by construction (OCV, CRPR and one late clock-to-output arc), so hold across the block's edge must be timed flat with the netlist and SPEF (r22 and the integration notes).
+- Input setup and hold and output hold through the Liberty views are optimistic by construction (OCV, CRPR and one late clock-to-output arc an edge), so hold across the block's edge must be timed flat with the netlist and SPEF (the integration notes). About 2 ps of the clock pin difference stays in shift mode at SS, the wire from the pin to the first buffer, which a Liberty pin cannot describe (r27).
 - The directed reset runs cannot show that 20 ns is the minimum length: the bench passes with 10 ns resets and fails only at 5 ns (r24, r25). A few reset cases are not stepped (r25).
 - Repair before routing does not see the wires that routing builds: setup falls from +11.3 ps on the global route's estimate to -88.5 ps on the extracted wires of the same route (r20). The ECO and the closure stage recover it on the extracted wires.
 - The build repeat was tried only at 8 threads on this machine's tool versions.
