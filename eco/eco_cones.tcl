@@ -125,9 +125,7 @@ proc value { net } {
         lappend arguments [value [[$inst findITerm $input] getNet]]
       }
       set result [$name {*}$arguments]
-      if { ![string match BUF* $cell] } {
-        dict set gates $id $inst
-      }
+      dict set gates $id $inst
     }
   }
   dict set values $id $result
@@ -432,16 +430,12 @@ dict for { key value } $reference {
   }
 }
 
-# The new logic behind each changed point, gate by gate from the leaves
+# The new logic behind each changed point, gate by gate from the leaves. Synthesis buffers come with it,
+# because they split the fanout of the cone's nets (a copy without them had gates driving 83 loads).
 set cone_gates {}
 proc collect { net } {
   global gates cone_gates
   if { $net eq "NULL" || $net eq "" } {
-    return
-  }
-  set driver [net_driver $net]
-  if { $driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
-    collect [buffer_input [$driver getInst]]
     return
   }
   set id [$net getId]
@@ -474,9 +468,6 @@ proc net_key { net } {
   }
   if { [string match TIELO* [$master getName]] } {
     return [list constant 0]
-  }
-  if { [string match BUF* [$master getName]] } {
-    return [net_key [buffer_input [$driver getInst]]]
   }
   return [list net [$net getId]]
 }

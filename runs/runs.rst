@@ -316,3 +316,14 @@ Every run of the flow that decided something, newest last. Up to r04 timing is a
      - 15,402 with macros
      - 55.57%
      - `r27_release_1_0_1.rst`
+   * - r28
+     - ``dd3f792`` and later
+     - release 1.1's patch on release 1.0's database: changed logic found by values and a Yosys proof, cones built and placed without moving a cell of 1.0, touched nets routed; setup missed from unbuffered fanout, fixed by keeping synthesis buffers
+     - -1,080.5 (wide, SS)
+     -
+     - +7.8 (wide, FF)
+     -
+     - 0 (router)
+     -
+     -
+     - `r28_eco_first_route.rst`
