@@ -728,3 +728,28 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``9cad77a``, the last change to ``rtl/``. It is the design of run r09, the first that was routed, filled, streamed to GDS and run through every sign-off check in all three modes. From here on an RTL change needs a reason from a sign-off or flow report, a review finding or a failing test, and the run record that follows it names that reason.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 changes the fabric link's resets (*Merganser-OEQ interface*, section *Resets*) by a functional ECO on release 1.0's final database, so the frozen RTL, constraints and flow stay as they are and ``make`` rebuilds 1.0 unchanged. The change is a set of patches in ``eco/`` that ``make eco-src`` applies to a copy, and the copy is synthesized with 1.0's settings. ``make eco-cones`` then compares every register input and output of the copy's netlist with 1.0's. The two syntheses map unchanged logic differently, so the comparison is by simulated values, and cones that differ only in structure are proved equal in Yosys. The result is the cone that the patch must build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the cone
+     - Count
+   * - registers and outputs whose logic changes
+     - 112 (4 new registers, 106 register inputs of 1.0, 2 outputs)
+   * - gates of the new logic, synthesis buffers included
+     - 511 (99 of them buffers)
+   * - new registers
+     - 4 (``u_capture.u_rst_sync_obs.stages[2:0]``, ``u_capture.u_decoder.replay``)
+   * - tie cells for the new logic's constants
+     - 4
+   * - cells of 1.0 left without loads and taken out
+     - 350 (329 gates, 15 hold buffers and 6 placement buffers of the old cones)
+   * - nets routed again (every net whose pins change, and every new one)
+     - 810
+
+The ECO's own sign-off goals follow from this table: at most 519 cells added (511, 4 and 4), at most 350 removed, none of 1.0's cells moved, and at most 810 nets rerouted. The closure stage after the patch swaps Vt only, so it adds to none of these. Every other limit is the specification's, as for 1.0, with 1.0's closure margins as the ECO's targets: setup at least +15 ps at SS and hold at least +10 ps at FF in every mode, insertion within 5 ps of 380 ps (core) and 350 ps (tx), skew under 80 ps and IR drop under 3% per rail.

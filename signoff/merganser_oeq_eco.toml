@@ -44,3 +44,20 @@ name = "eco_obs_sync_two_stages"
 build = "bash tests/faults/eco_obs_sync_two_stages.sh"
 fails = "crossings:reset/rst_obs_n"
 release = true
+
+# The ECO's own goals, derived from the patched netlist's cone in the specification, section Release 1.1 ECO
+[[goal]]
+figure = "cells_added"
+max = 519
+
+[[goal]]
+figure = "cells_removed"
+max = 350
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 810
