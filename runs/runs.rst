@@ -327,3 +327,14 @@ Every run of the flow that decided something, newest last. Up to r04 timing is a
      -
      -
      - `r28_eco_first_route.rst`
+   * - r29
+     - ``dd3f792``
+     - release 1.1's tests: 28 directed reset runs and 11 bench runs pass on the patched copy; the 12 new link runs fail on release 1.0's RTL; the decoder's new mutant caught
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r29_eco_tests.rst`

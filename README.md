@@ -53,7 +53,7 @@ Release 1.0's own record is r26 (commit `82e6edf`), with the same layout and fig
 Release 1.1 changes what the fabric link does at a reset, as a functional ECO on release 1.0.1's layout, so that no request taken by the link is lost to `rst_obs_n` and no word moves while `rst_fab_n` is low. It is not signed off. What exists at this commit:
 
 - The specification of the link at each reset (*Merganser-OEQ interface*, section *Resets*), and its review (`doc/design_review.rst`, rows T1 to T5). The review's rate-switch finding is fixed in the patch.
-- The RTL, constraint, testbench and reset-run changes as patches in `eco/`, which `make eco-src` applies to a copy. On that copy the bench passes 18 of 18 items, coverage and mutants pass at release 1.0's bars (the same five survivors), and the 28 directed reset runs pass. The 12 new link runs fail on release 1.0's RTL, which is their bad input.
+- The RTL, constraint, testbench and reset-run changes as patches in `eco/`, which `make eco-src` applies to a copy. On that copy the bench passes 18 of 18 items, coverage and mutants pass at release 1.0's bars (the same five survivors), and the 28 directed reset runs pass. The 12 new link runs fail on release 1.0's RTL, which is their bad input (r29).
 - `make eco-cones` finds the registers and outputs whose logic changes: 112 of 7,680, with 511 gates of new logic (99 of them synthesis buffers). Values under 4,096 patterns find 110 of them, and a Yosys proof of the 1,057 cones that differ only in structure finds the other two.
 - `make eco-apply` builds those cones on release 1.0's final database, places them without moving a cell of 1.0 and routes only the touched nets (r28). Its first routed database met hold at FF within 2.2 ps of the closure target but missed setup by up to 1,080 ps, because the cones had been copied without synthesis's fanout buffers. The cones now keep them (519 cells added, 350 taken out, 810 nets routed again), and that run had not finished routing at this commit.
 
