@@ -78,7 +78,7 @@ Both converter clocks must run in wide and in narrow mode. The rate control runs
 
 The clocks must run while a reset is asserted, because the block's flops take a synchronous reset from a synchronizer in each domain. Each of ``rst_obs_n``, ``rst_tx_n`` and ``rst_fab_n`` must be held low for at least 20 ns. The resets can be asserted in any order, alone or together. What each one clears is listed in *Merganser-OEQ interface*, section *Resets*.
 
-The fabric link behaves differently at a reset in releases 1.0 (and 1.0.1, which has the same layout) and 1.1.
+The fabric link behaves differently at a reset in releases 1.0 (and 1.0.1, which has the same layout) and 1.1. Release 1.1 is still in preparation and not signed off, and the views under ``views/`` are those of release 1.0.1.
 
 .. list-table::
    :header-rows: 1
