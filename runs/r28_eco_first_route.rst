@@ -64,6 +64,43 @@ Hold at FF is 2.2 ps short of the closure target of +10 ps. A probe of the place
 
 The stage had copied the cones without synthesis's buffers, which the comparison passes through, so one gate drove 83 loads. The closure stage then stopped on a swap it could not make (``NAND2x2_ASAP7_75t_SL does not share the footprint of NAND2x1_ASAP7_75t_L``).
 
-Two fixes were tried. A resizer run on the new logic alone, with every cell of 1.0 and every untouched net set dont_touch, stopped at once (``RSZ-3006 Failed to insert buffer before loads for net eco_net_4957``), because the new nets' loads include registers of 1.0, which it may not reconnect. Copying the cones with their synthesis buffers (run 6, ``make eco-cones`` now keeps them) gives 511 gates instead of 412, 519 cells added with the four flops and four tie cells, 350 taken out and 810 nets to route again.
+Two fixes were tried. A resizer run on the new logic alone, with every cell of 1.0 and every untouched net set dont_touch, stopped at once (``RSZ-3006 Failed to insert buffer before loads for net eco_net_4957``), because the new nets' loads include registers of 1.0, which it may not reconnect. Copying the cones with their synthesis buffers (run 6, ``make eco-cones`` now keeps them) gives 511 gates instead of 412, 519 cells added with the four flops and four tie cells, 350 taken out and 810 nets to route again. It routed with 0 violations and no net left unrouted in 25 minutes, and the closure stage then ran through:
 
-Not done in this record: the results of run 6 past routing, a repair of the last few ps of hold, the closure stage, fill, extraction and GDS of the patched database, the ECO's sign-off and its goals, its views and ``make signoff`` with the ECO.
+::
+
+    closure: measure in wide at SS, worst setup -117.2 ps, hold 29.3 ps
+    closure: core registers 380.6 ps after the trim (target 380.6), macros 291.0 ps
+    closure: tx registers 350.8 ps after the trim (target 350.0), macros 241.3 ps
+    closure: 45 cells swapped in all
+    closure: check in wide at SS, worst setup 12.6 ps, hold 29.2 ps
+    closure: check in wide at FF, worst setup 270.0 ps, hold 10.1 ps
+    closure: check in shift at SS, worst setup 5865.5 ps, hold 27.0 ps
+    closure: check in shift at FF, worst setup 6151.6 ps, hold 10.1 ps
+
+Narrow gives the same setup and hold as wide at SS and FF. Before and after the patch, from the closure stage's own sessions (set up as sign-off sets up its own; the ECO's sign-off has not run yet):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (r26, sign-off)
+     - Patched, after closure (run 6)
+   * - setup at SS, wide and narrow
+     - +16.4 ps
+     - +12.6 ps
+   * - hold at FF, every mode
+     - +10.3 ps
+     - +10.1 ps
+   * - setup at SS, shift
+     - +5,868.3 ps
+     - +5,865.5 ps
+   * - core insertion at SS
+     - 380.4 ps (wide)
+     - 380.6 ps
+   * - tx insertion at SS
+     - 350.4 ps
+     - 350.8 ps
+
+Setup is 2.4 ps short of the ECO's target of +15 ps, though above sign-off's floor. The final report at SS lists twenty input pins of the new logic over the library's 320 ps data slew, worst ``eco_254/A1`` at 417.1 ps, and none at TT or FF. The copied gates keep the sizes that synthesis chose for its own wire model, and neither the patch nor the closure stage resizes them.
+
+Not done in this record: the ECO's sign-off and its goals, its views and model-ports, a picture of the patched layout, and ``make signoff`` with the ECO.
