@@ -103,4 +103,18 @@ Narrow gives the same setup and hold as wide at SS and FF. Before and after the 
 
 Setup is 2.4 ps short of the ECO's target of +15 ps, though above sign-off's floor. The final report at SS lists twenty input pins of the new logic over the library's 320 ps data slew, worst ``eco_254/A1`` at 417.1 ps, and none at TT or FF. The copied gates keep the sizes that synthesis chose for its own wire model, and neither the patch nor the closure stage resizes them.
 
-Not done in this record: the ECO's sign-off and its goals, its views and model-ports, a picture of the patched layout, and ``make signoff`` with the ECO.
+The ECO's sign-off, ``signoff run signoff/merganser_oeq_eco.toml``, was then run on this database (``build/signoff/eco``). These checks passed: lock, size, structure, equiv (the patched database against the patched RTL's synthesis, register by register), placement, design, grid, crossings (18 of 18, the new synchronizer under the three-stage reset entry), LVS, parasitics, slack (63 of 63, every mode and corner), corners, bench, coverage, macros, gatesim, DRC, routing, power, rtl, mutants, IR, clocks, constrained, exceptions and sdc. Three failed:
+
+::
+
+    FAIL  frozen       4 of 6 items passed
+            fail placement: 350 changes: hold18415 (removed), hold18516 (removed), ... and 345 more
+            fail clock_tree: 6 changes: clk_core_delay_017126 (was BUFx4_ASAP7_75t_L ..., is BUFx4_ASAP7_75t_SL ...), ...
+    FAIL  electrical   16 of 19 items passed
+            fail slew/wide/SS: 20 pins over; worst eco_254/A1 0.4171 ns (at most 0.32)
+    FAIL  goals        5 of 6 items passed
+            fail nets_rerouted: 1581 (at most 810)
+
+The 350 placement changes are the cells that the patch takes out, which the ``[frozen]`` table must list by name with the reason. The six clock tree changes are Vt swaps of release 1.0's clock buffers by the closure stage's insertion trim, which ran again on the patched database. The check counts 771 nets more than the 810 that the patch touched. The router is known to move neighbouring wires too, which would explain them, but the list was not traced, so either the goal's derivation must count such neighbours or the routing must hold them. The run's faults had not finished when the session stopped, and its verdict is not recorded.
+
+Not done in this record: the fixes for these three checks, the ECO's views and model-ports, a picture of the patched layout, and ``make signoff`` with the ECO.

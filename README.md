@@ -55,9 +55,9 @@ Release 1.1 changes what the fabric link does at a reset, as a functional ECO on
 - The specification of the link at each reset (*Merganser-OEQ interface*, section *Resets*), and its review (`doc/design_review.rst`, rows T1 to T5). The review's rate-switch finding is fixed in the patch.
 - The RTL, constraint, testbench and reset-run changes as patches in `eco/`, which `make eco-src` applies to a copy. On that copy the bench passes 18 of 18 items, coverage and mutants pass at release 1.0's bars (the same five survivors), and the 28 directed reset runs pass. The 12 new link runs fail on release 1.0's RTL, which is their bad input (r29).
 - `make eco-cones` finds the registers and outputs whose logic changes: 112 of 7,680, with 511 gates of new logic (99 of them synthesis buffers). Values under 4,096 patterns find 110 of them, and a Yosys proof of the 1,057 cones that differ only in structure finds the other two.
-- `make eco-apply` builds those cones on release 1.0's final database, places them without moving a cell of 1.0 and routes only the touched nets (r28). The first routed patch missed setup by up to 1,080 ps, because the cones had been copied without synthesis's fanout buffers. With them (519 cells added, 350 taken out, 810 nets routed again, 0 router violations) and release 1.0's closure stage after it (45 Vt swaps), the patched database reaches setup +12.6 ps at SS and hold +10.1 ps at FF in every mode, core insertion 380.6 ps and tx 350.8 ps, and `make eco-gds` streams it. Twenty input pins of the new logic see a data slew of up to 417 ps at SS against the library's 320 ps, because the copied gates are sized for synthesis's wire model.
+- `make eco-apply` builds those cones on release 1.0's final database, places them without moving a cell of 1.0 and routes only the touched nets (r28). The first routed patch missed setup by up to 1,080 ps, because the cones had been copied without synthesis's fanout buffers. With them (519 cells added, 350 taken out, 810 nets routed again, 0 router violations) and release 1.0's closure stage after it (45 Vt swaps), the patched database reaches setup +12.6 ps at SS and hold +10.1 ps at FF in every mode, core insertion 380.6 ps and tx 350.8 ps, and `make eco-gds` streams it. Twenty input pins of the new logic see a data slew of up to 417 ps at SS against the library's 320 ps, because the copied gates are sized for synthesis's wire model. The ECO's sign-off on that database passed equivalence with the patched RTL, slack in every mode and corner, crossings, DRC, LVS, IR drop and the function checks, and failed three: `electrical` (that slew), `frozen` (the 350 cells taken out and six clock buffer Vt swaps of the closure's trim are not yet listed as exceptions) and `goals` (1,581 nets rerouted against 810, not yet traced; the router is known to move neighbouring wires).
 
-Open for 1.1: the data slew of the new logic and setup up to the ECO's +15 ps target (a resizer run on the new logic alone stopped on loads that belong to release 1.0), the ECO's sign-off (`signoff/merganser_oeq_eco.toml`) with its goals, its views and model-ports, and `make signoff` running the ECO after release 1.0.
+Open for 1.1: the data slew of the new logic and setup up to the ECO's +15 ps target (a resizer run on the new logic alone stopped on loads that belong to release 1.0), the `frozen` exceptions and the rerouting goal, the ECO's sign-off (`signoff/merganser_oeq_eco.toml`) with its goals, its views and model-ports, and `make signoff` running the ECO after release 1.0.
 
 ## Build and test
 
