@@ -204,7 +204,7 @@ The equalizer uses the upper 12 bits of each transmit component (``x = t[15:4]``
 Transmit path
 -------------
 
-``tx_out_data`` and ``tx_out_valid`` are ``tx_in_data`` and ``tx_in_valid`` delayed by exactly two ``clk_tx`` cycles. A word sampled at edge k passes two registers and is driven after edge k+1, so the next block samples it at edge k+2. While the tx domain is in reset both outputs are 0.
+``tx_out_data`` and ``tx_out_valid`` are ``tx_in_data`` and ``tx_in_valid`` delayed by exactly two ``clk_tx`` cycles. A word sampled at edge k passes two registers and is driven after edge k+1, so the next block samples it at edge k+2. Both outputs are 0 from the first ``clk_tx`` edge after ``rst_tx_n`` falls until the tx domain leaves reset.
 
 Every ``clk_tx`` cycle out of reset writes one word into each channel's reference buffer, whether or not ``tx_in_valid`` is set. A word sampled without valid is stored as zero. The buffers hold 128 words, so the last 256 samples of every channel. Addressing is fixed by the reset: the word sampled at the k-th rising edge of ``clk_tx`` after ``rst_tx_n`` rises (k of 4 or more, with the rise at least 100 ps away from an edge) is stored at address (k - 3) mod 128 in every channel's buffer. Nothing is written while the tx domain is in reset, which it leaves at the third edge after the rise, so the first edge out of reset is edge 4 and it writes zero at address 0. Every other address keeps the word it held before the reset until the new write pointer reaches it. Channels 0 to 3 are written from the first pipeline stage and channels 4 to 7 from the second, one cycle later, so a word lands at the same address in every buffer.
 
@@ -290,7 +290,7 @@ Engine states
      - no
      - no
 
-A channel start loads the channel's coefficient set from the store, settles and then starts adapting. A switch to another channel, or disabling the channel, first stops the residuals, waits until the updates of every residual already presented have landed, and saves the active set to the store. The saved set is therefore the set after the update of the last residual presented. When the ``CONTROL`` write that stops the channel also changes ``CONTROL.adapt``, the last residual presented is already in the error stage when the engine sees the write, so its update follows the new adapt bit.
+A channel start loads the channel's coefficient set from the store, settles and then starts adapting. A switch to another channel, or disabling the channel, first stops the residuals, waits until the updates of every residual already presented have landed, and saves the active set to the store. The saved set is therefore the set after the update of the last residual presented.
 
 A start is counted from the core edge at which the core side takes the command that causes it, called the taking edge c. That is the edge at which the core side applies the configuration image that came with a request (a ``CONTROL`` write that enables a channel or changes it, or a ``REARM``), or the image that the fabric side resends after a core reset or a rate switch. From there the engine takes these steps:
 
@@ -308,7 +308,7 @@ A start is counted from the core edge at which the core side takes the command t
    * - settle
      - ``SETTLE`` + 8
 
-The first word that can carry a residual is therefore word c + ``SETTLE`` + ``TAPS`` + 10 for a start from idle, and word c + ``SETTLE`` + 2 ``TAPS`` + 12 after a save. If that word had no ``obs_valid``, the first residual is that of the next word that had it. With ``TAPS`` = 2, ``res_valid`` first rises after core edge c + ``SETTLE`` + 15, or c + ``SETTLE`` + 19 after a save. For example, a ``CONTROL`` write that enables a channel from idle with ``SETTLE`` = 16 and taking edge 1000 gives the first residual for word 1028, driven after edge 1031. The count is the same at both rates, and the offset and the snap of ``bp`` do not change it.
+The first word that can carry a residual is therefore word c + ``SETTLE`` + ``TAPS`` + 10 for a start from idle, and word c + ``SETTLE`` + 2 ``TAPS`` + 12 after a save. If that word had no ``obs_valid``, the first residual is that of the next word that had it. With ``TAPS`` = 2, ``res_valid`` first rises after core edge c + ``SETTLE`` + 15, or c + ``SETTLE`` + 19 after a save. For example, a ``CONTROL`` write that enables a channel from idle with ``SETTLE`` = 16 and taking edge 1000 gives the first residual for word 1028, driven after edge 1031. The count is the same at both rates, and the offset and the snap of ``bp`` do not change it. When a channel was already enabled, the last word that can carry a residual before the save is word c - 1.
 
 The taking edge is not seen at a port. The fabric side hands a request to the core side at the second fab edge after the one that takes the request's last word, and the core side takes it at the sixth core edge after that hand-over (three synchronizer stages and three cycles of its own). The taking edge thus comes 2 fab cycles plus 5 to 6 core cycles after the last request word is taken, and a synchronizer that resolves late in silicon can add one more core cycle. A request that meets a drain, a save, a load or the zeroing of the store waits, and is taken at the second core edge after the one that ends that access. After ``rst_obs_n`` rises (at least 100 ps away from an edge of ``clk_obs_a``), nothing is taken before the 49th rising edge of ``clk_obs_a``, and a resent image is taken at exactly that edge. After a rate switch the resent image is handed over inside the block, so only ``fab_in_ready`` shows when it was taken. The crossing back to the fabric side gives these ranges:
 
@@ -317,10 +317,12 @@ The taking edge is not seen at a port. The fabric side hands a request to the co
 
    * - Port event
      - After the taking edge
-   * - first offer of the response header (``fab_out_valid`` rises) to a ``REG_WRITE`` or ``REG_READ``
+   * - first offer of the response header (``fab_out_valid`` rises) to a ``REG_WRITE``, ``REG_READ``, ``CAPTURE_START`` or ``CAPTURE_READ``, or to any request that gets status 2 or 3
      - 1 core cycle plus 3 to 4 fab cycles
-   * - first offer of the response header to a ``REARM``
+   * - first offer of the response header to a ``COEF_WRITE`` or ``REARM``
      - 3 core cycles plus 3 to 4 fab cycles
+   * - first offer of the response header to a ``COEF_READ``
+     - 5 core cycles plus 3 to 4 fab cycles
    * - ``fab_in_ready`` rises after a resent image
      - 1 core cycle plus 3 to 4 fab cycles
 
@@ -329,14 +331,14 @@ In a simulation without delays every synchronizer takes a change at the first ed
 Slip monitor
 ~~~~~~~~~~~~
 
-Every core cycle the distance between the synchronized write pointer and ``bp`` is compared with the distance at the snap. If the two differ by more than one word (a tx reset, a stopped ``clk_tx``, or a frequency error), adaptation stops, the engine goes to the frozen state and ``STATUS.slip`` is set. Both stay until a ``REARM`` request, which saves the frozen set, snaps ``bp`` again and restarts the channel (load, settle, adapt), so adaptation goes on from the frozen coefficients. Residuals keep flowing while frozen, computed with the frozen coefficients. The monitor runs whenever a channel is enabled, except between a ``REARM`` and its new snap, and a channel switch made while ``STATUS.slip`` is set ends in the frozen state. The freeze follows the event by a few cycles, because a drift of one word is allowed.
+Every core cycle the distance between the synchronized write pointer and ``bp`` is compared with the distance at the snap. If the two differ by more than one word (a tx reset, a stopped ``clk_tx``, or a frequency error), adaptation stops, the engine goes to the frozen state and ``STATUS.slip`` is set. Both stay until a ``REARM`` request, which saves the frozen set, snaps ``bp`` again and restarts the channel (load, settle, adapt), so adaptation goes on from the frozen coefficients. Residuals keep flowing while frozen, computed with the frozen coefficients. The monitor runs whenever a channel is enabled, except between a ``REARM`` and its new snap, and a channel switch made while ``STATUS.slip`` is set ends in the frozen state, as for a slip seen during a start: the first word that can carry a residual still updates, and the engine is frozen from the next word on. The engine is frozen from a word that comes after the write pointer has drifted by more than one word from where it stood at the snap, and at most 5 core cycles after it has drifted by two words (6 where the pointer synchronizer resolves late). A ``REARM`` with no channel enabled answers with status 0, clears ``STATUS.slip`` and makes the next channel start snap ``bp``.
 
 Fabric link
 -----------
 
 Both directions use valid and ready. A word moves on a rising ``clk_fab`` edge where valid and ready are both 1. The block holds ``fab_out_data`` stable and ``fab_out_valid`` high until the word is taken, and expects the same of the fabric.
 
-The block handles one request packet at a time. ``fab_in_ready`` falls after the last word of a request and rises again only when the last word of its response has been taken, so responses come back in request order and never interleave. ``fab_in_ready`` is also 0 while either side of the link crossing is in reset, until the configuration image has been sent to the core again and a request kept across the reset has been carried on (see Resets). A rise of ``fab_in_ready`` while a response is still incomplete means that a reset has cut that response.
+The block handles one request packet at a time. ``fab_in_ready`` falls after the last word of a request and rises again only when the last word of its response has been taken, at the first ``clk_fab`` edge after the one that takes that word (a ``RATE_SWITCH`` is the exception, see Requests that meet). Responses therefore come back in request order and never interleave. ``fab_in_ready`` is also 0 while either side of the link crossing is in reset, until the configuration image has been sent to the core again and a request kept across the reset has been carried on (see Resets). A rise of ``fab_in_ready`` while a response is still incomplete means that a reset has cut that response.
 
 Requests
 ~~~~~~~~
@@ -413,12 +415,12 @@ Every request gets exactly one response unless ``rst_fab_n`` drops it, and a res
    * - 3
      - argument out of range
 
-Where two statuses apply, the lower number is returned (a ``CAPTURE_READ`` that is out of range during a capture gets status 1). Only a successful ``REG_READ`` (one word, value in ``[31:0]``), ``COEF_READ`` (one word, accumulators as in ``COEF_WRITE``) and ``CAPTURE_READ`` (count words) carry data. A failed request carries none.
+Where two statuses apply, the lower number is returned (a ``CAPTURE_READ`` that is out of range during a capture gets status 1). Only a successful ``REG_READ`` (one word, value in ``[31:0]``), ``COEF_READ`` (one word, accumulators as in ``COEF_WRITE``) and ``CAPTURE_READ`` (count words) carry data. Bits of a data word above its fields are 0. A failed request carries none.
 
 Registers
 ---------
 
-The configuration registers form the configuration image. The image is kept on the fabric side and sent to the core with every request, and again after every core reset once it has been written. It returns to its reset values on ``rst_fab_n`` and is then marked not loaded, so it is not sent again after a core reset until the host writes a register. Status registers are read from the core.
+The configuration registers form the configuration image. The image is kept on the fabric side. Once loaded, it is sent to the core with every request and again after every core reset. It returns to its reset values on ``rst_fab_n`` and is then marked not loaded, so it is not sent again after a core reset until the host writes a register. While it is not loaded, no request carries it to the core. Only a ``REG_WRITE`` of a configuration register that succeeds loads it, with every other register at its reset value. Status registers are read from the core.
 
 .. list-table::
    :header-rows: 1
@@ -452,14 +454,14 @@ The configuration registers form the configuration image. The image is kept on t
      - ``STATUS``
      - RO
      -
-     - ``[2:0]`` engine state, ``[3]`` slip, ``[4]`` capture running, ``[5]`` capture done, ``[6]`` rate (1 narrow), ``[7]`` coefficient store initialized, ``[10:8]`` active channel
+     - ``[2:0]`` engine state, ``[3]`` slip, ``[4]`` capture running, ``[5]`` capture done, ``[6]`` rate (1 narrow), ``[7]`` coefficient store initialized, ``[10:8]`` active channel (while idle, the last channel started, or 0 after a core reset)
    * - ``0x21``
      - ``SNAP``
      - RO
      -
-     - ``[6:0]`` base pointer of the first residual after the last snap
+     - ``[6:0]`` base pointer of the first residual after the last snap. Before that residual, ``SNAP`` keeps its earlier value (0 after a core reset).
 
-Unused bits read as 0 and are ignored on write. A write to a read-only or unknown address, or a read of an unknown address, gets status 2. A write of ``CONTROL`` takes effect in the core at the request's taking edge (see Engine states), before its response is sent: a new channel, or a change of the enable bit, starts the switch described under Engine states. Changes of ``STEP`` apply from the next update that lands, and changes of ``OFFSET`` and ``SETTLE`` apply at the next channel start.
+Unused bits read as 0 and are ignored on write. A write to a read-only or unknown address, or a read of an unknown address, gets status 2. A write of ``CONTROL`` takes effect in the core at the request's taking edge (see Engine states), before its response is sent: a new channel, or a change of the enable bit, starts the switch described under Engine states. A change of ``CONTROL.adapt`` applies from the update of word c - 1, with or without a stop, and a change of ``STEP`` from the update of word c - 2, where c is the request's taking edge. Changes of ``OFFSET`` and ``SETTLE`` apply at the next channel start.
 
 Coefficient store
 -----------------
@@ -469,7 +471,7 @@ After ``rst_obs_n`` the core writes zero to all 32 slots before it accepts any r
 Captures
 --------
 
-``CAPTURE_START`` clears ``STATUS.capture done``, sets ``STATUS.capture running`` and answers at once. From then on, each residual presented is also written, with its own observation word, into the capture buffers: entry i (0 to 1023) goes to address ``i mod 256`` of observation buffer ``i / 256`` (buffers 0 to 3) and of residual buffer ``4 + i / 256`` (buffers 4 to 7). After entry 1023 the capture stops and sets ``STATUS.capture done``.
+``CAPTURE_START`` clears ``STATUS.capture done``, sets ``STATUS.capture running`` and answers at once. From then on, each residual presented is also written, with its own observation word, into the capture buffers: entry i (0 to 1023) goes to address ``i mod 256`` of observation buffer ``i / 256`` (buffers 0 to 3) and of residual buffer ``4 + i / 256`` (buffers 4 to 7). Entry 0 is the first residual driven after the taking edge c of the ``CAPTURE_START``, that of word c - 3 or of a later word. After entry 1023 the capture stops and sets ``STATUS.capture done``.
 
 .. list-table::
    :header-rows: 1
@@ -515,7 +517,7 @@ Requests that meet
 Rate switch
 -----------
 
-A ``RATE_SWITCH`` request drains and saves as for a channel switch. The response is then sent and, once it has been taken by the fabric, the core domain is held in reset, the running converter clock is stopped at the clock mux, the other one is started once the first is seen stopped, and the core leaves reset a fixed number of new core cycles later. The fabric side then sends the image again, the core snaps ``bp`` and restarts the channel of ``CONTROL`` from its saved set with the offsets of the new rate. The core clock has no high or low pulse shorter than half the period of ``clk_obs_a`` (452 ps) during the switch. The rate select sits on the converter side and only ``rst_obs_n`` clears it (to wide).
+A ``RATE_SWITCH`` request drains and saves as for a channel switch. The response is then sent and, once it has been taken by the fabric, the core domain is held in reset, the running converter clock is stopped at the clock mux, the other one is started once the first is seen stopped, and the core leaves reset a fixed number of new core cycles later. The fabric side then sends the image again if it is loaded, the core snaps ``bp`` and restarts the channel of ``CONTROL`` from its saved set with the offsets of the new rate. The core clock has no high or low pulse shorter than half the period of ``clk_obs_a`` (452 ps) during the switch. The rate select sits on the converter side and only ``rst_obs_n`` clears it (to wide).
 
 Resets
 ------
@@ -541,7 +543,7 @@ Each reset asserts asynchronously and is released through a synchronizer in each
      - core domain (the capture status bits too), both halves of the link crossing
      - rate select, coefficient store, tx domain, the configuration image
 
-``rst_tx_n`` does not move ``bp``, so until the next snap word n goes on reading address a(n) and the two addresses before it, and gets whatever the buffer holds there: the word from before the reset where the new write pointer has not yet arrived, and the new word where it has. Where a write to one of these addresses lands less than 7 core cycles before core edge n, or up to 4 cycles after it, the residual of word n is undefined. The updates of the words before the freeze use the words read in this way. A slip that the monitor sees while a channel is starting takes effect when the settle ends, so the first word that can carry a residual still updates the coefficients as usual and the engine is frozen from the next word on.
+``rst_tx_n`` does not move ``bp``, so until the next snap word n goes on reading address a(n) and the two addresses before it, and gets whatever the buffer holds there: the word from before the reset where the new write pointer has not yet arrived, and the new word where it has. Where a write to one of these addresses lands less than 7 core cycles before core edge n, or up to 4 cycles after it, the residual of word n is undefined. The updates of the words before the freeze use the words read in this way.
 
 Fabric link at a reset
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -572,9 +574,9 @@ This is the behaviour of release 1.1. The host sees ``rst_fab_n``, because its o
      - as without a reset
      - answered
 
-Both outputs then stay 0 until the reset has ended and both halves of the link crossing have left it. ``fab_in_ready`` rises after that once the image has been sent again (when the host has written a register since the last ``rst_fab_n``), at once to take the data word of a request of which only the header was kept, and otherwise once a kept request has been answered in full. After a reset ends, the first request may be offered at once, or held from during the reset. It is taken at the first ``clk_fab`` edge at which ``fab_in_ready`` is 1, and is answered normally.
+Both outputs then stay 0 until the reset has ended and both halves of the link crossing have left it. ``fab_in_ready`` rises after that once the image has been sent again (when it is loaded), at once to take the data word of a request of which only the header was kept, and otherwise once a kept request has been answered in full. In a simulation without delays, with no image to resend and no kept request, ``fab_in_ready`` rises at the fifth ``clk_fab`` edge after the 16th rising edge of ``clk_obs_a`` after the rise of ``rst_obs_n``. After ``rst_fab_n`` alone it rises at the 10th ``clk_fab`` edge after the rise in wide mode and at the 11th in narrow mode, or one edge later if, since the link crossing was last reset, an odd number of requests has been handed to the core (a resent image counts as one) or a number of response words other than a multiple of 32 has been taken. After a reset ends, the first request may be offered at once, or held from during the reset. It is taken at the first ``clk_fab`` edge at which ``fab_in_ready`` is 1, and is answered normally.
 
-``rst_fab_n`` drives ``fab_in_ready`` and ``fab_out_valid`` low through the fabric side's reset synchronizer, whose flops are set asynchronously, so both fall with the reset itself and no word moves at any ``clk_fab`` edge while the reset is low. This assumes that the fabric's end of the link is reset by the same source at the same time. An edge that comes within the block's set-to-output delay of the fall can still see either output at 1, and the fabric, being in reset itself, discards whatever it sees at that edge. The reset drops every request whose response has not been taken in full, including a kept request and a two-word request whose data word is still due. A dropped request may already have taken effect in the core. In particular a ``RATE_SWITCH`` whose drain the core has begun still switches the rate and restarts the core, and the channel is not started again afterwards, because the image is back at its reset values. A ``RATE_SWITCH`` that the fabric side has handed over to the core side but whose drain has not yet begun may go either way, depending on where the reset meets the crossing (about the first 1.5 ns after the hand-over keep the old rate), so after ``rst_fab_n`` the host reads the rate from ``STATUS``. The fabric's count of response words restarts with its own reset, and the first word offered after the reset is the header of the response to the first request taken after it. ``fab_in_valid`` may be high during the reset, and nothing is taken.
+``rst_fab_n`` drives ``fab_in_ready`` and ``fab_out_valid`` low through the fabric side's reset synchronizer, whose flops are set asynchronously, so both fall with the reset itself and no word moves at any ``clk_fab`` edge while the reset is low. This assumes that the fabric's end of the link is reset by the same source at the same time. An edge that comes within the block's set-to-output delay of the fall can still see either output at 1, and the fabric, being in reset itself, discards whatever it sees at that edge. The reset drops every request whose response has not been taken in full, including a kept request and a two-word request whose data word is still due. A dropped request may already have taken effect in the core. So may the image that ``rst_obs_n`` resends, when ``rst_fab_n`` falls less than 5 core cycles (6 where the synchronizer resolves late) before the 49th rising edge of ``clk_obs_a``, at which that image is taken. A ``RATE_SWITCH`` whose drain the core has begun still switches the rate and restarts the core, and the channel is not started again afterwards, because the image is back at its reset values. A ``RATE_SWITCH`` that the fabric side has handed over to the core side but whose drain has not yet begun may go either way, depending on where the reset meets the crossing (about the first 1.5 ns after the hand-over keep the old rate), so after ``rst_fab_n`` the host reads the rate from ``STATUS``. The fabric's count of response words restarts with its own reset, and the first word offered after the reset is the header of the response to the first request taken after it. ``fab_in_valid`` may be high during the reset, and nothing is taken.
 
 For ``rst_obs_n`` the fabric side has a reset synchronizer of its own on ``clk_fab``. ``fab_in_ready`` is a registered output and is 0 from the first ``clk_fab`` edge after the fall. A word offered at that edge still moves, since ``fab_in_ready`` was 1 before it, and it is kept like any other word taken. A fall that comes within a setup time of that edge can be seen one edge later in silicon (never in a simulation without delays), which changes no outcome, because every word taken while ``fab_in_ready`` is 1 is kept. Response words are not stopped at the fall. The FIFO's valid is registered on the fabric side and goes on offering the words that it already holds until the crossing reset reaches the fabric side, and every word taken there counts. Stopping them at the fall would let the FIFO's valid, pointer and data registers see the reset at different edges, which could offer a word twice to a host that is not reset.
 
@@ -583,13 +585,15 @@ The fabric side keeps a record of the request that it holds: its fields, whether
 - A two-word request of which only the header was taken. ``fab_in_ready`` rises after the reset to take its data word, and the request then goes on as usual.
 - A request of which every word was taken and no word of its response. It is handed to the core after the resent image as if its last word had been taken at the ``clk_fab`` edge at which ``fab_in_ready`` would otherwise have risen, so the hand-over comes at the second fab edge after that one (section Engine states). ``fab_in_ready`` stays 0 until its response has been taken in full.
 
-A kept request is carried out even if the core had already carried it out before the reset. ``rst_obs_n`` clears everything that a request changes in the core (the engine, the capture status, the coefficient store and the rate), and a kept ``REG_WRITE`` writes the same value into the image once more, so the outcome is that of one request taken after the reset. A kept ``REG_WRITE`` whose last word was taken before the first ``clk_fab`` edge after the fall is already in the resent image, so a channel start that it causes counts from that image's taking edge. One whose last word was taken at that edge reaches the core with the kept request itself. A request is kept across any number of ``rst_obs_n`` until a word of its response is taken. Every request that the link takes thus gets exactly one response, unless ``rst_fab_n`` drops it. For example, at the narrow rate on an idle link, a ``REG_READ`` of ``STATUS`` offered 4 ns after ``rst_obs_n`` falls is not taken at once, because ``fab_in_ready`` has fallen at the first ``clk_fab`` edge. It is held, taken when ``fab_in_ready`` rises after the reset, and answered. Had its header been taken at that first edge, the read would have been kept and answered after the resent image, with the ``STATUS`` of the restarted core.
+A kept request is carried out even if the core had already carried it out before the reset. ``rst_obs_n`` clears everything that a request changes in the core (the engine, the capture status, the coefficient store and the rate), and a kept ``REG_WRITE`` writes the same value into the image once more, so the outcome is that of one request taken after the reset. A kept ``REG_WRITE`` whose last word was taken before the first ``clk_fab`` edge after the fall is already in the resent image, so a channel start that it causes counts from that image's taking edge. One whose last word was taken at that edge reaches the core with the kept request alone, also when a later ``rst_obs_n`` falls before the ``clk_fab`` edge at which ``fab_in_ready`` would otherwise have risen after the first. A later fall after that edge, but before the request is carried out, finds the value already in the image, so a channel start that it causes counts from the taking edge of the image resent after the later reset. A request is kept across any number of ``rst_obs_n`` until a word of its response is taken. Every request that the link takes thus gets exactly one response, unless ``rst_fab_n`` drops it. For example, at the narrow rate on an idle link, a ``REG_READ`` of ``STATUS`` offered 4 ns after ``rst_obs_n`` falls is not taken at once, because ``fab_in_ready`` has fallen at the first ``clk_fab`` edge. It is held, taken when ``fab_in_ready`` rises after the reset, and answered. Had its header been taken at that first edge, the read would have been kept and answered after the resent image, with the ``STATUS`` of the restarted core.
 
 A response whose header has been taken, but not every data word, when ``rst_obs_n`` stops ``fab_out_valid`` is cut. The rest of it is never offered, and its request is not carried out again, because the host already has its header. ``fab_in_ready`` then rises after the reset while the host still expects words of that response. This never happens otherwise, since ``fab_in_ready`` rises only after the last word of a response has been taken, so the host takes it as notice that the response was cut and that its data is incomplete. The next word offered is the header of the response to the next request that the host sends. Only ``REG_READ``, ``COEF_READ`` and ``CAPTURE_READ`` carry data words, so only their responses can be cut, and a host that needs the data sends the request again. The block does not pad a cut response out to its length, because the host could not tell filler words from data.
 
-``rst_tx_n`` alone does not touch the link, and a request in flight is answered. A core restart reaches the fabric side through the crossing reset alone. No request can be in flight then, because ``fab_in_ready`` stays 0 from the last word of the ``RATE_SWITCH`` until the restart has finished, and the restart waits until the FIFO is empty. This holds after ``rst_fab_n`` as well, because the core half of the link crossing stays down from the start of a switch's drain until its restart, so the fabric side cannot leave the reset and take a request into the restart. While ``fab_out_valid`` is 0, ``fab_out_data`` holds the last word offered, which outside a reset is the last word taken, until a reset of the link crossing (any of the three resets, or the restart of a rate switch) clears it to 0.
+``rst_tx_n`` alone does not touch the link, and a request in flight is answered. A core restart reaches the fabric side through the crossing reset alone. No request can be in flight then, because ``fab_in_ready`` stays 0 from the last word of the ``RATE_SWITCH`` until the restart has finished, and the restart waits until the FIFO is empty. This holds after ``rst_fab_n`` as well, because the core half of the link crossing stays down from the start of a switch's drain until its restart, so the fabric side cannot leave the reset and take a request into the restart. While ``fab_out_valid`` is 0, ``fab_out_data`` holds the last word offered, which outside a reset is the last word taken, until a reset of the link crossing (``rst_obs_n``, ``rst_fab_n`` or the restart of a rate switch) clears it to 0.
 
 Release 1.0
 ~~~~~~~~~~~
 
-Release 1.0 differs on the link only. Its fabric-side outputs followed ``rst_fab_n`` at the first ``clk_fab`` edge after the fall, so a word could still move at that edge. A request word taken there was dropped, and a response word taken there counted as delivered. ``rst_obs_n`` reached the fabric side only through the crossing reset, so the link went on for up to five fab and five core cycles after the fall (16.8 ns at the narrow rate). A request taken in that window got no response, and neither did any request whose response had not been taken in full when the reset reached the fabric side, except a two-word request of which only the header had been taken, which was completed after the reset. The first response after the reset belonged to the first request taken after it.
+Release 1.0 differs on the link and in the slip monitor. Its fabric-side outputs followed ``rst_fab_n`` at the first ``clk_fab`` edge after the fall, so a word could still move at that edge. A request word taken there was dropped, and a response word taken there counted as delivered. ``rst_obs_n`` reached the fabric side only through the crossing reset, so the link went on for up to five fab and five core cycles after the fall (16.8 ns at the narrow rate). A request taken in that window got no response, and neither did any request whose response had not been taken in full when the reset reached the fabric side, except a two-word request of which only the header had been taken, which was completed after the reset. The first response after the reset belonged to the first request taken after it.
+
+In release 1.0 the slip monitor did not keep a slip. A channel that began to adapt while ``STATUS.slip`` was set, or after a slip seen during its start, froze only if the pointer distance was still out of the window at that moment (a frequency error can bring it back in).

@@ -295,7 +295,7 @@ The units meet at the signals below. Names are those of the top-level netlist.
      - word n at edge n+1 with bp(n)
    * - ``slip``
      - align to LMS
-     - registered level, made sticky by the engine
+     - registered flag, set by the first out-of-window compare while ``cfg_enable`` is set and kept until the next snap
    * - ``coef``
      - LMS to FIR
      - tap k in [28k+27:28k], I in the low 14 bits, straight from the coefficient registers (acc[17:4])
@@ -374,7 +374,7 @@ The ``SNAP`` register reports the base of the first residual presented after the
 Slip monitor
 ~~~~~~~~~~~~
 
-In each core cycle the alignment unit computes the distance between ``ref_wp_core`` and ``a0_ptr`` (7 bits, modulo 128, signed) and compares it with the distance recorded at the snap. A difference of more than one word raises ``slip``, and the engine freezes the channel until a ``REARM``. The window is one word because the synchronized pointer of a healthy link can move by one word against the core, as the tx edges drift across the core's sampling point. A tx reset, a stopped ``clk_tx`` or a frequency error moves it further.
+In each core cycle the alignment unit computes the distance between ``ref_wp_core`` and ``a0_ptr`` (7 bits, modulo 128, signed) and compares it with the distance recorded at the snap. A difference of more than one word while a channel is enabled sets ``slip``, which stays set until the next snap, and the engine freezes the channel until a ``REARM``. The flag is kept because a frequency error can bring the distance round into the window again, and the buffer words are then a lap old. The window is one word because the synchronized pointer of a healthy link can move by one word against the core, as the tx edges drift across the core's sampling point. A tx reset, a stopped ``clk_tx`` or a frequency error moves it further.
 
 Offsets per rate
 ~~~~~~~~~~~~~~~~
@@ -414,7 +414,7 @@ A ``RATE_SWITCH`` request runs as follows, with both converter clocks running:
 #. The sequencer on ``obs_a`` sees the synchronized request, asserts the restart and sets the rate select. ``core_rst`` asserts at once, and with it both halves of the link crossing.
 #. The mux turns off the running source at its own clock and turns on the other once the first is seen off.
 #. After a fixed count the sequencer releases the restart, and ``core_rst`` follows three new core edges later.
-#. The fabric side sends the configuration image again and raises ``fab_in_ready`` once the core has acknowledged it.
+#. If the configuration image is loaded, the fabric side sends it again and raises ``fab_in_ready`` once the core has acknowledged it.
 #. The engine starts the channel of ``CONTROL`` as a channel start, so the base pointer is snapped, the saved set is loaded and the new rate's offset is latched.
 #. Adaptation resumes after the settle time, and the residuals match the model bit for bit.
 
