@@ -1,7 +1,31 @@
 diff -ruN ra/rtl/merganser_oeq.sv rb/rtl/merganser_oeq.sv
---- ra/rtl/merganser_oeq.sv	2026-12-26 23:03:05.480065857 +0000
-+++ rb/rtl/merganser_oeq.sv	2026-12-26 23:03:05.487741731 +0000
-@@ -226,6 +226,7 @@
+--- ra/rtl/merganser_oeq.sv	2026-12-27 17:00:18.762103779 +0000
++++ rb/rtl/merganser_oeq.sv	2026-12-27 17:00:26.510668677 +0000
+@@ -115,6 +115,7 @@
+   logic         obs_aligned_valid;
+   logic [6:0]   word_base;
+   logic         slip;
++  logic         cfg_enable;
+ 
+   oeq_obs_align u_obs_align (
+     .clk               (clk_core_root),
+@@ -133,6 +134,7 @@
+     .obs_aligned       (obs_aligned),
+     .obs_aligned_valid (obs_aligned_valid),
+     .word_base         (word_base),
++    .monitor_enable    (cfg_enable),
+     .slip              (slip)
+   );
+ 
+@@ -152,7 +154,6 @@
+   );
+ 
+   // LMS engine
+-  logic         cfg_enable;
+   logic [2:0]   cfg_channel;
+   logic         cfg_adapt;
+   logic [7:0]   cfg_settle;
+@@ -226,6 +227,7 @@
      .core_rate      (core_rate),
      .clk_fab        (clk_fab_root),
      .rst_fab_n      (rst_fab_n),
@@ -10,8 +34,8 @@ diff -ruN ra/rtl/merganser_oeq.sv rb/rtl/merganser_oeq.sv
      .fab_in_valid   (fab_in_valid),
      .fab_in_ready   (fab_in_ready),
 diff -ruN ra/rtl/oeq_capture.sv rb/rtl/oeq_capture.sv
---- ra/rtl/oeq_capture.sv	2026-12-26 23:03:05.480224744 +0000
-+++ rb/rtl/oeq_capture.sv	2026-12-26 23:03:09.763629761 +0000
+--- ra/rtl/oeq_capture.sv	2026-12-27 17:00:18.762517505 +0000
++++ rb/rtl/oeq_capture.sv	2026-12-27 17:00:18.777911478 +0000
 @@ -1,9 +1,10 @@
  // Capture buffers and packet port.
  // The fab half decodes request packets and keeps the configuration image, the core half carries the
@@ -122,8 +146,8 @@ diff -ruN ra/rtl/oeq_capture.sv rb/rtl/oeq_capture.sv
      .write_idle  (write_idle)
    );
 diff -ruN ra/rtl/oeq_link_reset.sv rb/rtl/oeq_link_reset.sv
---- ra/rtl/oeq_link_reset.sv	2026-12-26 23:03:05.480711406 +0000
-+++ rb/rtl/oeq_link_reset.sv	2026-12-26 23:03:05.488355481 +0000
+--- ra/rtl/oeq_link_reset.sv	2026-12-27 17:00:18.763142226 +0000
++++ rb/rtl/oeq_link_reset.sv	2026-12-27 17:00:18.778150136 +0000
 @@ -1,10 +1,12 @@
  // Common reset of the fab/core link crossing.
 -// A reset on either side freezes both halves of the link at once (link_down), and each half clears its
@@ -143,9 +167,59 @@ diff -ruN ra/rtl/oeq_link_reset.sv rb/rtl/oeq_link_reset.sv
  
  module oeq_link_reset (
    input  logic clk_fab,
+diff -ruN ra/rtl/oeq_obs_align.sv rb/rtl/oeq_obs_align.sv
+--- ra/rtl/oeq_obs_align.sv	2026-12-27 17:00:18.763436829 +0000
++++ rb/rtl/oeq_obs_align.sv	2026-12-27 17:28:39.266426830 +0000
+@@ -2,7 +2,8 @@
+ // The read pointer a0_ptr runs four words ahead of the observation input register and is snapped
+ // from the synchronized write pointer on align_snap. The reference word comes back two cycles later and
+ // goes into a five-sample window that already has the offset parity applied, so the FIR and the LMS
+-// take a fixed sample per tap. The slip monitor watches the pointer distance.
++// take a fixed sample per tap. The slip monitor watches the pointer distance while a channel is enabled
++// and keeps a slip until the next snap.
+ 
+ module oeq_obs_align (
+   input  logic         clk,
+@@ -28,6 +29,7 @@
+   output logic [47:0]  obs_aligned,
+   output logic         obs_aligned_valid,
+   output logic [6:0]   word_base,
++  input  logic         monitor_enable,
+   output logic         slip
+ );
+ 
+@@ -114,15 +116,18 @@
+   end
+ 
+   // Slip monitor. The write pointer can be sampled one word early or late across the crossing, so the
+-  // distance may move by one word either way.
++  // distance may move by one word either way. A slip is kept even when the distance comes back into the
++  // window, because the words written meanwhile are a lap old. Only a snap clears it.
+   logic [6:0] distance;
+   logic [6:0] distance_at_snap;
+   logic [6:0] distance_change;
+   logic       snap_follow;
+   logic       tracking;
++  logic       slip_seen;
+ 
+   assign distance        = ref_wp_core - a0_ptr;
+   assign distance_change = distance - distance_at_snap;
++  assign slip_seen       = tracking && distance_change != 7'd127 && distance_change != 7'd0 && distance_change != 7'd1;
+ 
+   always_ff @(posedge clk) begin
+     if (rst) begin
+@@ -137,7 +142,7 @@
+         distance_at_snap <= distance;
+         slip             <= 1'b0;
+       end else begin
+-        slip <= tracking && distance_change != 7'd127 && distance_change != 7'd0 && distance_change != 7'd1;
++        slip <= slip || monitor_enable && slip_seen;
+       end
+     end
+   end
 diff -ruN ra/rtl/oeq_packet_decoder.sv rb/rtl/oeq_packet_decoder.sv
---- ra/rtl/oeq_packet_decoder.sv	2026-12-26 23:03:05.480941076 +0000
-+++ rb/rtl/oeq_packet_decoder.sv	2026-12-26 23:03:05.488570884 +0000
+--- ra/rtl/oeq_packet_decoder.sv	2026-12-27 17:00:18.763561613 +0000
++++ rb/rtl/oeq_packet_decoder.sv	2026-12-27 17:00:18.778383714 +0000
 @@ -3,7 +3,9 @@
  // request to the core by toggling request_toggle with the image and the request fields held still until
  // the core toggles acknowledge back. fab_in_ready rises again only when the acknowledge is seen and the
@@ -240,8 +314,8 @@ diff -ruN ra/rtl/oeq_packet_decoder.sv rb/rtl/oeq_packet_decoder.sv
    logic image_write;
  
 diff -ruN ra/rtl/oeq_packet_executor.sv rb/rtl/oeq_packet_executor.sv
---- ra/rtl/oeq_packet_executor.sv	2026-12-26 23:03:05.481009113 +0000
-+++ rb/rtl/oeq_packet_executor.sv	2026-12-26 23:03:09.764148192 +0000
+--- ra/rtl/oeq_packet_executor.sv	2026-12-27 17:00:18.763705252 +0000
++++ rb/rtl/oeq_packet_executor.sv	2026-12-27 17:00:18.778662497 +0000
 @@ -67,7 +67,8 @@
    input  logic         empty,
  
