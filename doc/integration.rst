@@ -102,6 +102,8 @@ The fabric link behaves differently at a reset in releases 1.0 (and 1.0.1, which
 
 In release 1.1 the fall of ``fab_in_ready`` and ``fab_out_valid`` at ``rst_fab_n`` is not timed, and the Liberty models have no arc from ``rst_fab_n`` to them. It is safe only because the fabric's end of the link is reset by the same ``rst_fab_n`` at the same time, so the top must reset the fabric router's port from that same source. A request that ``rst_fab_n`` drops may already have taken effect in the core (a rate switch whose drain has begun still completes).
 
+Release 1.1 also keeps a slip until the host re-arms. In release 1.0 a channel froze only if the pointer distance was still out of its window when the channel began to adapt, so a ``rst_tx_n`` or a stopped ``clk_tx`` during a channel start could go unnoticed once the write pointer was back in line, and a channel started while ``STATUS.slip`` was set could adapt. The channel then adapted on buffer words a lap old. In release 1.1 either case ends in the frozen state with ``STATUS.slip`` set, after the first word that can carry a residual, and a host that sees ``STATUS.slip`` sends a ``REARM`` as before. Nothing else at the ports changes.
+
 At the slow corner the ``core`` tree has an insertion delay of 380 ps from the converter clock pins, through the rate mux, and the ``tx`` tree 350 ps from ``clk_tx``, which matches the neighbours' flops on the transmit bus, each within 5 ps. Skew within each tree is at most 80 ps. Measured on the release build (r19, and the same in r26), as the mean late arrival at the registers without derates, in ps:
 
 .. list-table::

@@ -37,7 +37,7 @@ eco-run-dir: eco-src
 	@rm -rf $(ECO_RUN)
 	@mkdir -p $(ECO_RUN)/build $(ECO_FLOW)/logs $(ECO_FLOW)/reports
 	@ln -s $(CURDIR)/Makefile $(CURDIR)/verify.mk $(CURDIR)/signoff.mk $(CURDIR)/flow $(CURDIR)/scripts $(CURDIR)/eco \
-	  $(CURDIR)/tests $(CURDIR)/sim $(ECO_RUN)/
+	  $(CURDIR)/tests $(CURDIR)/sim $(CURDIR)/signoff $(ECO_RUN)/
 	@ln -s $(CURDIR)/$(ECO_SRC)/constraints $(CURDIR)/$(ECO_SRC)/rtl $(ECO_RUN)/
 	@ln -s $(CURDIR)/$(ECO_FLOW) $(ECO_RUN)/build/flow
 	@ln -s $(CURDIR)/$(ECO_DIR) $(ECO_RUN)/build/eco
@@ -60,17 +60,17 @@ eco-cones: eco-synth
 	    $(OPENROAD_RUN) eco/eco_cones.tcl'
 	@grep '^eco_cones:' $(ECO_FLOW)/logs/eco_cones.log
 
-# The patch on release 1.0's final database: placed (eco_apply.tcl), its nets routed in a scratch session
-# with every other wire of release 1.0 held (eco_route.tcl), and their wires copied back (eco_load.tcl)
+# The patch on release 1.0's final database: placed (eco_apply.tcl), then its nets routed in the patched
+# database (eco_reroute.tcl)
 eco-apply: eco-cones
 	@$(STAGE) $(ECO_FLOW)/5_5_reroute.odb $(ECO_FLOW)/logs/eco_apply.log $(STAGE_SETTINGS) \
 	  -v MIN_CLOCK_ROUTING_LAYER -v ROUTING_LAYER_ADJUSTMENT -v UPPER_LAYER_ADJUSTMENT \
 	  $(ECO_START) $(ECO_FLOW)/eco_cones.txt $(ECO_SRC)/constraints/merganser_oeq_flow.sdc \
 	  $(ECO_SRC)/constraints/merganser_oeq_common.tcl $(ECO_SRC)/constraints/merganser_oeq_functional.tcl \
-	  eco/eco_apply.tcl eco/eco_route.tcl eco/eco_load.tcl -- \
+	  eco/eco_apply.tcl eco/eco_reroute.tcl -- \
 	  sh -c '$(ECO_IN_RUN) ECO_START=$(CURDIR)/$(ECO_START) ECO_CONES=build/flow/eco_cones.txt $(OPENROAD_RUN) eco/eco_apply.tcl && \
-	    $(OPENROAD_RUN) eco/eco_route.tcl && $(OPENROAD_RUN) eco/eco_load.tcl'
-	@grep '^eco:\|^eco_route:\|^eco_load:' $(ECO_FLOW)/logs/eco_apply.log
+	    $(OPENROAD_RUN) eco/eco_reroute.tcl'
+	@grep '^eco:\|^eco_reroute:' $(ECO_FLOW)/logs/eco_apply.log
 
 # Release 1.0's closure, fill, reports and stream on the patched database
 eco-closure: eco-apply

@@ -687,7 +687,7 @@ foreach net [$block getNets] {
 note "[llength $released] nets of 1.0 with wires over a pin of a new cell are routed again too"
 
 
-# Their global route of release 1.0 goes to the routing session, and their old wires go
+# Their global route of release 1.0 is kept for the routing stage, and their old wires go
 set out [open $flow_dir/eco_released_guides.txt w]
 puts $out "# Global route of release 1.0 of the nets in eco_released.txt; written by eco/eco_apply.tcl"
 foreach net $released {
@@ -707,8 +707,8 @@ foreach name [lsort [lmap net $released { $net getName }]] {
 }
 close $out
 
-# Only the touched nets are routed again (eco/eco_route.tcl), and every other wire stays as it is. Here
-# the touched nets lose their old wires, and their names go to a list.
+# Only the touched nets are routed again (eco/eco_reroute.tcl), and every other wire stays as it is.
+# Here the touched nets lose their old wires, and their names go to a list.
 set names {}
 dict for { id flag } $touched {
   set net [odb::dbNet_getNet $block $id]
@@ -728,15 +728,6 @@ close $out
 note "[llength $names] nets to route again"
 close $report
 write_db $flow_dir/eco_1_patch.odb
-write_def $flow_dir/eco_1_patch.def
-
-# LEFs of the database, for the scratch routing session
-set out [open $flow_dir/eco_lefs.txt w]
-puts $out [[$db getTech] getName]
-foreach lib [$db getLibs] {
-  puts $out [$lib getName]
-}
-close $out
 
 set out [open $flow_dir/eco_added.txt w]
 puts $out "# Cells that release 1.1's patch adds; written by eco/eco_apply.tcl"

@@ -421,6 +421,14 @@ command = "make eco-resets"
 says = "FAIL resets"
 
 [[fault]]
+# The slip monitor's flag is a level again, as in release 1.0, so a slip that is over by the end of a
+# channel start, or one recorded before a switch, no longer freezes the new channel
+name = "eco_slip_not_kept"
+build = "bash tests/faults/eco_slip_not_kept.sh"
+command = "make eco-resets"
+says = "FAIL resets"
+
+[[fault]]
 # The fab side's rst_obs_n synchronizer has two flops, where the reset crossings ask for three. The build
 # saves the synthesized and scan-swapped netlist as the ECO's final database.
 name = "eco_obs_sync_two_stages"
