@@ -732,7 +732,7 @@ The RTL is frozen at commit ``9cad77a``, the last change to ``rtl/``. It is the 
 Release 1.1 ECO
 ---------------
 
-Release 1.1 changes the fabric link's resets (*Merganser-OEQ interface*, section *Resets*) by a functional ECO on release 1.0's final database, so the frozen RTL, constraints and flow stay as they are and ``make`` rebuilds 1.0 unchanged. The change is a set of patches in ``eco/`` that ``make eco-src`` applies to a copy, and the copy is synthesized with 1.0's settings. ``make eco-cones`` then compares every register input and output of the copy's netlist with 1.0's. The two syntheses map unchanged logic differently, so the comparison is by simulated values, and cones that differ only in structure are proved equal in Yosys. The result is the cone that the patch must build:
+Release 1.1 changes the fabric link's resets (*Merganser-OEQ interface*, section *Resets*) and makes the slip monitor keep a slip until the next snap (section *Slip monitor*), by one functional ECO on release 1.0's final database, so the frozen RTL, constraints and flow stay as they are and ``make`` rebuilds 1.0 unchanged. The change is a set of patches in ``eco/`` that ``make eco-src`` applies to a copy, and the copy is synthesized with 1.0's settings. ``make eco-cones`` then compares every register input and output of the copy's netlist with 1.0's. The two syntheses map unchanged logic differently, so the comparison is by simulated values, and cones that differ only in structure are proved equal in Yosys. The result is the cone that the patch must build:
 
 .. list-table::
    :header-rows: 1
@@ -740,20 +740,22 @@ Release 1.1 changes the fabric link's resets (*Merganser-OEQ interface*, section
    * - Part of the cone
      - Count
    * - registers and outputs whose logic changes
-     - 112 (4 new registers, 106 register inputs of 1.0, 2 outputs)
+     - 107 (4 new registers, 101 registers of 1.0, 2 outputs)
    * - gates of the new logic, synthesis buffers included
-     - 511 (99 of them buffers)
+     - 683 (105 of them buffers)
    * - new registers
      - 4 (``u_capture.u_rst_sync_obs.stages[2:0]``, ``u_capture.u_decoder.replay``)
    * - tie cells for the new logic's constants
      - 4
    * - cells of 1.0 left without loads and taken out
-     - 350 (329 gates, 15 hold buffers and 6 placement buffers of the old cones)
+     - 442 (421 gates, 15 hold buffers and 6 placement buffers of the old cones)
    * - nets routed again (every net whose pins change, and every new one)
-     - 810
+     - 1,047
    * - nets of 1.0 whose wires cover a pin of a new cell, as placed
-     - 439
+     - 596
 
-The router rips up and moves neighbouring wires when it routes in a routed database, so ``eco/eco_route.tcl`` routes in a scratch session on the patched DEF, where every wire of 1.0 that the patch does not touch stands in as special wiring, which the router treats as fixed. ``eco/eco_load.tcl`` then copies the routed nets' wires into the patched database, whose other nets keep release 1.0's wires exactly. A held wire on M1 or M2 over a pin of a new cell (or within 18 nm of it) would leave the router no way onto that pin, so those nets are routed again as well. Which nets they are follows from where detailed placement puts the new cells. Such a net keeps its global route of release 1.0, so that it is routed along its old path, and the other nets get a global route made over every net, held ones included, because special wiring counts as no load in it.
+The slip monitor's new flag alone brings 172 of the gates. Synthesis of the patched copy maps the pointer compare anew, so no net of 1.0 matches its output, and the cone reaches back to the pointer registers.
 
-The ECO's own sign-off goals follow from this table: at most 519 cells added (511, 4 and 4), at most 350 removed, none of 1.0's cells moved, and at most 1,249 nets rerouted (810 and 439). The closure stage after the patch swaps Vt only, so it adds to none of these. Every other limit is the specification's, as for 1.0, with 1.0's closure margins as the ECO's targets: setup at least +15 ps at SS and hold at least +10 ps at FF in every mode, insertion within 5 ps of 380 ps (core) and 350 ps (tx), skew under 80 ps and IR drop under 3% per rail.
+``eco/eco_reroute.tcl`` routes the patch in the patched database. The touched nets get an incremental global route. A held wire on M1 or M2 over a pin of a new cell (or within 18 nm of it) would leave the router no way onto that pin, so those nets of 1.0 lose their wires too, and they keep their global route of release 1.0, so that they are routed along their old paths. One detailed route then routes every net without wires and repairs the violations that the new wires cause. Where it repairs, it can move wires of nets of 1.0 next to the new ones, and how many it moves does not follow from the cone.
+
+The ECO's own sign-off goals follow from this table: at most 691 cells added (683, 4 and 4), at most 442 removed and none of 1.0's cells moved. Of the nets rerouted, the 1,047 touched nets and the 596 nets of 1.0 over new pins follow from the cone and the placement, 1,643 in all. The nets of 1.0 that the detailed route moves where it repairs come on top, and their count can only be measured on the routed ECO. The goal is therefore set at 1,643 until run 12's count is known (r31). The closure stage after the patch swaps Vt only, so it adds to none of these. Every other limit is the specification's, as for 1.0, with 1.0's closure margins as the ECO's targets: setup at least +15 ps at SS and hold at least +10 ps at FF in every mode, insertion within 5 ps of 380 ps (core) and 350 ps (tx), skew under 80 ps and IR drop under 3% per rail.

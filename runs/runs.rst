@@ -349,3 +349,14 @@ Every run of the flow that decided something, newest last. Up to r04 timing is a
      -
      -
      - `r30_eco_routing.rst`
+   * - r31
+     - ``5dbe8f4`` to ``0515faf``
+     - release 1.0.1 rebuilt in a clean clone (SIGNOFF PASS, 31 passed, same DEF at all 18 stages); release 1.1 with the slip monitor mend: 683-gate cone, 691 cells added and 442 taken out, routed in the patched database; detailed route at 1 violation, no closure yet
+     - +16.4 (1.0.1)
+     - 0 (1.0.1)
+     - +10.3 (1.0.1)
+     - 0
+     - 0 (1.0.1); 1 (ECO router)
+     - 15,402 with macros (1.0.1)
+     - 55.57% (1.0.1)
+     - `r31_eco_slip.rst`

@@ -439,17 +439,17 @@ release = true
 # The ECO's own goals, derived from the patched netlist's cone in the specification, section Release 1.1 ECO
 [[goal]]
 figure = "cells_added"
-max = 519
+max = 691
 
 [[goal]]
 figure = "cells_removed"
-max = 350
+max = 442
 
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# The patch's 810 touched nets, and the 439 nets of 1.0 whose wires cover a pin of a new cell as placed
+# The patch's 1,047 touched nets, and the 596 nets of 1.0 whose wires cover a pin of a new cell as placed
 [[goal]]
 figure = "nets_rerouted"
-max = 1249
+max = 1643

@@ -10,7 +10,7 @@ The capture buffers stand along the north edge, the reference buffers in two gro
 
 ## Release 1.0.1
 
-Release 1.0.1 is release 1.0's layout with hand-off views that rebuild the same in any checkout. The layout, RTL, testbench, constraints and flow stages are release 1.0's, and the release run rebuilt the same DEF after every one of the 18 stages. Its release run, r27, was `make signoff` in a clean clone of commit `a2206a8` at another path than the one where the committed views were written, beside the lock and with an empty `build/`. Sign-off gave **SIGNOFF PASS** with 31 checks passed, the lock compared and `rebuilt` 14 of 14, and every own check and simulation passed. The model-ports step of that commit failed on an error in its own predictions that the next commit fixed, so the clone was brought to commit `52bfe1f`, which changes no flow input, and `make model-ports` and `signoff run signoff/merganser_oeq.toml --release` then passed on the same build (r27). r30 rebuilt it once more in a clean clone, from `91cd489` up to the detailed route and at `9abc685` after it (the first commit had a make target clash that stopped `make final`; the fix changes no stage input): SIGNOFF PASS with 31 checks passed, the same DEF after all 18 stages, and every own check, the correlation and model-ports passed. `signoff/pending` is empty.
+Release 1.0.1 is release 1.0's layout with hand-off views that rebuild the same in any checkout. The layout, RTL, testbench, constraints and flow stages are release 1.0's, and the release run rebuilt the same DEF after every one of the 18 stages. Its release run, r27, was `make signoff` in a clean clone of commit `a2206a8` at another path than the one where the committed views were written, beside the lock and with an empty `build/`. Sign-off gave **SIGNOFF PASS** with 31 checks passed, the lock compared and `rebuilt` 14 of 14, and every own check and simulation passed. The model-ports step of that commit failed on an error in its own predictions that the next commit fixed, so the clone was brought to commit `52bfe1f`, which changes no flow input, and `make model-ports` and `signoff run signoff/merganser_oeq.toml --release` then passed on the same build (r27). r30 rebuilt it once more in a clean clone, from `91cd489` up to the detailed route and at `9abc685` after it (the first commit had a make target clash that stopped `make final`; the fix changes no stage input): SIGNOFF PASS with 31 checks passed, the same DEF after all 18 stages, and every own check, the correlation and model-ports passed. r31 rebuilt it again in a clean clone of `5dbe8f4`, with the same result: SIGNOFF PASS with 31 checks passed, the same DEF after all 18 stages, and every own check, the correlation and model-ports passed. `signoff/pending` is empty.
 
 | Target (the specification's) | Measured in r27 (the same as r26) |
 |---|---|
@@ -50,16 +50,14 @@ Release 1.0's own record is r26 (commit `82e6edf`), with the same layout and fig
 
 ## Release 1.1, in progress
 
-Release 1.1 changes what the fabric link does at a reset, as a functional ECO on release 1.0.1's layout, so that no request taken by the link is lost to `rst_obs_n` and no word moves while `rst_fab_n` is low. It is not signed off. What exists at this commit:
+Release 1.1 is one functional ECO on release 1.0.1's layout with two changes. The fabric link no longer loses a request to `rst_obs_n`, and no word moves on it while `rst_fab_n` is low (*Merganser-OEQ interface*, section *Resets*). The slip monitor keeps a slip until the next snap, so a slip seen during a channel start, or recorded before a switch, freezes the channel after its first word that can carry a residual (section *Slip monitor*). It is not signed off. What exists at this commit:
 
-- The specification of the link at each reset (*Merganser-OEQ interface*, section *Resets*), and its review (`doc/design_review.rst`, rows T1 to T5). The review's rate-switch finding (T3) is fixed in the patch, and four directed runs now cover it (`switch_fab_*`), which fail without the fix.
-- The RTL, constraint, testbench and reset-run changes as patches in `eco/`, which `make eco-src` applies to a copy. On that copy the bench passes 18 of 18 items, coverage and mutants pass at release 1.0's bars (the same five survivors), and the 32 directed reset runs pass. The 12 new link runs fail on release 1.0's RTL, which is their bad input (r29).
-- `make eco-cones` finds the 112 registers and outputs whose logic changes, with 511 gates of new logic (r28).
-- `make eco-apply` builds those cones on release 1.0's final database: 519 cells added, 350 taken out, none of 1.0's moved. New gates are placed at the weighted mean of their nets and given a larger drive where their loads see more than 120 ps at SS. The router rips up and moves neighbouring wires in a routed database, so the patch's 810 nets, and the 439 nets of 1.0 whose wires cover a pin of a new cell, are routed in a scratch session with every other wire held as special wiring, and copied back into the database by wire encoder. All other nets keep release 1.0's wires exactly (r30).
-- On that layout (r30, run 10) release 1.0's closure stage reaches setup +15.2 ps at SS, hold +10.0 ps at FF in wide and narrow and +9.2 ps in shift (one input endpoint under the +10 ps target), core insertion 383.4 ps and tx 350.1 ps. Its sign-off passed equivalence with the patched RTL, slack in every mode and corner, crossings, LVS, placement, `frozen` (with the removed cells, new registers and trimmed clock buffers listed by `scripts/eco_frozen_except.py`) and the function checks, and failed `electrical` (two nets of 1.0 sent on detours, 353 and 322 ps of slew at SS against 320) and `drc` (114 spacing markers between new wires and held ones).
-- Run 11 keeps release 1.0's global route for the nets of 1.0 that are routed again and repairs the remaining markers with a detailed route of the whole database. That route took the 368 markers it found down to 1 and had not finished at this commit, so run 11 has no closure or sign-off yet (r30).
+- The RTL, constraint, testbench and reset-run changes as patches in `eco/`, which `make eco-src` applies to a copy. On that copy the bench passes 18 of 18 items, coverage and mutants pass at release 1.0's bars (the same five survivors), and the 40 directed reset runs pass. The 12 link runs fail on release 1.0's RTL (r29), and the eight slip-monitor runs fail on the patch without the mend (r31). The link change's review is in `doc/design_review.rst`, rows T1 to T5.
+- `make eco-cones` finds 105 registers and 2 outputs whose logic changes, with 683 gates of new logic, 172 of them for the slip monitor's flag (r31).
+- `make eco-apply` builds those cones on release 1.0's final database (691 cells added, 442 taken out, none of 1.0's moved) and routes them in the patched database (`eco/eco_reroute.tcl`): the 1,047 touched nets get an incremental global route, the 596 nets of 1.0 whose wires covered a new pin keep release 1.0's global route, and one detailed route repairs the rest. It replaces the scratch session of runs 7 to 11, whose scripts (`eco/eco_route.tcl`, `eco/eco_load.tcl`) stay in the tree unused and last ran at `a5699c2` (r30).
+- That detailed route (r31, run 12) took the 7,558 violations of its first pass down to one in 16 passes and was still in its stubborn-tile passes at that one violation when this commit was made, so the ECO has no closure or sign-off at this commit.
 
-Open for 1.1: the electrical and DRC failures above, hold in shift at FF, the ECO's whole sign-off and `--release` with its faults, model-ports on its views, and `make signoff-eco` (which `make signoff` runs after release 1.0) in a clean clone.
+Open for 1.1: the ECO's routing, closure, sign-off in all three modes and `--release` with its three faults, its views and model-ports, and `make signoff-eco` in a clean clone.
 
 ## Build and test
 
@@ -67,7 +65,7 @@ The test command, which `.ci/run` calls after `scripts/install_deps.sh`, is
 
     make ci
 
-It runs the reference model's tests, the unit tests, the testbench through the sign-off command (`signoff run signoff/merganser_oeq.toml --only lock,design,bench,coverage,mutants`), the TAPS 4 simulation, the four-state, rate-switch and directed reset simulations, the same sign-off items and the directed reset runs on release 1.1's patched copy (`make eco-bench-check eco-resets`), the flow through global placement with its checks, the floorplan and scan check on the stitched database, and `signoff run --early` on the placed database. It ends with a line `steps: N passed, M failed`. On a clean clone of commit `149f7fb` with an empty HOME it passed all 12 steps in 53 minutes, while the ECO's routing runs shared the machine (r30; r27 took 42 minutes on `dd3f792`). The later commits change no file that these steps read. The statement of work aims at about 20 minutes, and the patched copy's bench, coverage, mutants and reset runs take 24 of the 53.
+It runs the reference model's tests, the unit tests, the testbench through the sign-off command (`signoff run signoff/merganser_oeq.toml --only lock,design,bench,coverage,mutants`), the TAPS 4 simulation, the four-state, rate-switch and directed reset simulations, the same sign-off items and the directed reset runs on release 1.1's patched copy (`make eco-bench-check eco-resets`), the flow through global placement with its checks, the floorplan and scan check on the stitched database, and `signoff run --early` on the placed database. It ends with a line `steps: N passed, M failed`. On a clean clone of commit `0515faf` with an empty HOME it passed all 12 steps in 77 minutes, on a machine shared with a layout build and the ECO's routing (r31; r27 took 42 minutes on `dd3f792` with the machine to itself). The later commits change no file that these steps read except the ECO's sign-off configuration, of which these steps read only the lock, design, bench, coverage and mutants entries. The statement of work aims at about 20 minutes. The patched copy's bench, coverage, mutants and 40 reset runs took 43 of the 77 minutes.
 
 `make signoff` rebuilds the flow from a clean `build/flow` to the final database and GDS, writes the hand-off views, runs the whole sign-off (`signoff run signoff/merganser_oeq.toml`), then the project's own checks and simulations, the comparison of the flow's final timing with sign-off's (`make correlation`) and the ports timed through each Liberty view (`make model-ports`). It then runs `make signoff-eco`, which builds release 1.1's ECO from that final database, writes its views, runs its sign-off (`signoff/merganser_oeq_eco.toml`) and the same own checks and simulations on it. In r26 the flow took 2 hours 6 minutes from an empty `build/` to the GDS at 8 threads, the views 4 minutes and the sign-off run 16 minutes, and the whole target 2 hours 57 minutes. The own checks cover what the sign-off command does not measure: skew and insertion per domain, mode and corner (`scripts/clock_tree.tcl`), utilization, outline and the floorplan targets on the final database (`scripts/check_floorplan.tcl`), the SLVT share (`scripts/vt_share.tcl`), the scan shift through every chain of the final netlist (`tests/scan`), the rate switch (`tests/rate_switch`), the four-state simulation after reset (`tests/xprop`) and the directed reset runs (`tests/resets`).
 
@@ -105,4 +103,4 @@ The testbench's eleven runs pass through the sign-off command, bit-exact against
 - The directed reset runs cannot show that 20 ns is the minimum length: the bench passes with 10 ns resets and fails only at 5 ns (r24, r25). A few reset cases are not stepped (r25).
 - Repair before routing does not see the wires that routing builds: setup falls from +11.3 ps on the global route's estimate to -88.5 ps on the extracted wires of the same route (r20). The ECO and the closure stage recover it on the extracted wires.
 - The build repeat was tried only at 8 threads on this machine's tool versions.
-- The `duplicates` tool pairs the hold and setup steps of a closure round in `flow/closure.sh`, the macro clock arrival in `flow/closure_lib.tcl` with `flow/clock_tools.tcl`, and the cell count by kind in `flow/final_report.tcl` with `flow/synth_report.tcl`. Merging them would change the flow's inputs after its release runs, so it was left. For release 1.1 it also pairs the view set-up of `eco/eco_images.tcl` with `flow/layout_images.tcl`, and the reading of net lists in `eco/eco_route.tcl` and `eco/eco_load.tcl`.
+- The `duplicates` tool pairs the hold and setup steps of a closure round in `flow/closure.sh`, the macro clock arrival in `flow/closure_lib.tcl` with `flow/clock_tools.tcl`, and the cell count by kind in `flow/final_report.tcl` with `flow/synth_report.tcl`. Merging them would change the flow's inputs after its release runs, so it was left. For release 1.1 it also pairs the view set-up of `eco/eco_images.tcl` with `flow/layout_images.tcl`, the reading of net lists in `eco/eco_route.tcl` and `eco/eco_load.tcl`, and the same reading in `eco/eco_reroute.tcl` and `eco/eco_images.tcl`.
