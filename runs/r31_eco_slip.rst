@@ -55,11 +55,13 @@ Runs 7 to 11 (r30) routed the patch in a scratch session with release 1.0's wire
     eco: 1047 nets to route again
     eco_reroute: 1047 touched nets routed globally, 16385 guides of release 1.0 restored on 596 nets of 1.0
 
-The detailed route found 7,558 violations in its first pass and took them to 1,465, 1,075, 532, 477, 410, 394, 353, 318, 274, 191, 27 and 5 in the next twelve, most of them shorts and end-of-line spacing on M2 and M3 next to the new cells. Its stubborn-tile passes then took the last five to one, where it held for more than 25 passes. It ran at 8 threads on a machine shared with the release 1.0 build's sign-off and with CI.
+The detailed route found 7,558 violations in its first pass and took them to 1,465, 1,075, 532, 477, 410, 394, 353, 318, 274, 191, 27 and 5 in the next twelve, most of them shorts and end-of-line spacing on M2 and M3 next to the new cells. Its stubborn-tile and guide-tile passes then took the last five to one, an M2 metal-spacing violation, which held from the 17th pass to the 50th. Each of those passes took under a minute. The 51st, a guide-tile pass, then ran one worker on one thread for more than 30 minutes (``FlexGCWorker`` end-of-line checks inside ``FlexDR::guideTilesFlow``, read by gdb), and had not ended when this record was written. The route ran at 8 threads on a machine shared with release 1.0's sign-off and with CI until about its twelfth pass.
 
 State at this record
 --------------------
 
-The detailed route was still in its stubborn-tile passes at one violation, near its limit of 64 passes, when this record was written. The ECO has no closure, sign-off, views or picture from run 12 yet, and the goal on ``nets_rerouted`` (1,643, the touched nets and the nets over new pins) leaves out the nets that the repair moves, because their count is not known until the route ends.
+The ECO has no closure, sign-off, views or picture from run 12 yet, because its detailed route had not ended. The goal on ``nets_rerouted`` (1,643, the touched nets and the nets over new pins) leaves out the nets that the repair moves, because their count is not known until the route ends.
 
-Not run: the ECO's sign-off, ``--release`` with its three faults (``eco_fix_reverted``, ``eco_slip_not_kept``, ``eco_obs_sync_two_stages``), ``make eco-model-ports`` and the own checks on the ECO.
+The one violation that the router could not clear will fail sign-off's ``drc`` if it stays. The next step is to end the detailed route before its guide-tile passes (``-droute_end_iter``) and repair what is left in a stage of its own: the wires of the nets at each remaining marker go, and a detailed route with their guides routes them again. That stage reads the routed database, so a change to it does not route the patch again.
+
+Not run: the ECO's sign-off, ``--release`` with its three faults (``eco_fix_reverted``, ``eco_slip_not_kept``, ``eco_obs_sync_two_stages``), ``make eco-model-ports`` and the own checks on the ECO. ``eco_slip_not_kept`` has not yet been seen to fail ``make eco-resets``; the eight runs that it must fail were seen to fail on the patch without the mend.
