@@ -57,11 +57,16 @@ Runs 7 to 11 (r30) routed the patch in a scratch session with release 1.0's wire
 
 The detailed route found 7,558 violations in its first pass and took them to 1,465, 1,075, 532, 477, 410, 394, 353, 318, 274, 191, 27 and 5 in the next twelve, most of them shorts and end-of-line spacing on M2 and M3 next to the new cells. Its stubborn-tile and guide-tile passes then took the last five to one, an M2 metal-spacing violation, which held from the 17th pass to the 50th. Each of those passes took under a minute. The 51st, a guide-tile pass, then ran one worker on one thread for more than 15 minutes (``FlexGCWorker`` end-of-line checks inside ``FlexDR::guideTilesFlow``, read by gdb), and had not ended when this record was written. The route ran at 8 threads on a machine shared with release 1.0's sign-off and with CI until about its twelfth pass.
 
+A detailed route of release 1.0's own database
+----------------------------------------------
+
+To see what a new router session makes of release 1.0's wires, one small net of release 1.0 (``_0124_``, six guides) lost its wires in a copy of release 1.0's ``5_5_reroute`` database, and a detailed route ran on it at 8 threads. Its first and second passes both reported 127 violations, 72 of M1 and 55 of M2 metal spacing. The router had reported none at the end of that stage of release 1.0, and sign-off's DRC finds none in release 1.0 (``drc`` passes above). The same route on release 1.0's final database, with fill, also reported 127 in its first pass. So a router session that reads release 1.0's database starts from violations that are not in the layout as sign-off reads it, and the ECO's route may spend passes on them. The test was stopped after its second pass (about 9 minutes a pass). A repair stage that routes the nets at the route's last markers in a session of its own was written and tried in this test only. It met the same 127, so it is not part of the flow.
+
 State at this record
 --------------------
 
 The ECO has no closure, sign-off, views or picture from run 12 yet, because its detailed route had not ended. The goal on ``nets_rerouted`` (1,643, the touched nets and the nets over new pins) leaves out the nets that the repair moves, because their count is not known until the route ends.
 
-The one violation that the router could not clear will fail sign-off's ``drc`` if it stays. The next step is to end the detailed route before its guide-tile passes (``-droute_end_iter``) and repair what is left in a stage of its own: the wires of the nets at each remaining marker go, and a detailed route with their guides routes them again. That stage reads the routed database, so a change to it does not route the patch again.
+Whether the one violation that the router could not clear is in the layout as sign-off reads it is not known, because no DRC report of run 12 exists yet. The next step is to end the detailed route before its guide-tile passes (``-droute_end_iter``), save the database, and judge the markers that are left with sign-off's ``drc`` before spending more router passes on them.
 
 Not run: the ECO's sign-off, ``--release`` with its three faults (``eco_fix_reverted``, ``eco_slip_not_kept``, ``eco_obs_sync_two_stages``), ``make eco-model-ports`` and the own checks on the ECO. ``eco_slip_not_kept`` has not yet been seen to fail ``make eco-resets``; the eight runs that it must fail were seen to fail on the patch without the mend.
