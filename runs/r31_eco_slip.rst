@@ -55,7 +55,7 @@ Runs 7 to 11 (r30) routed the patch in a scratch session with release 1.0's wire
     eco: 1047 nets to route again
     eco_reroute: 1047 touched nets routed globally, 16385 guides of release 1.0 restored on 596 nets of 1.0
 
-The detailed route found 7,558 violations in its first pass and took them to 1,465, 1,075, 532, 477, 410, 394, 353, 318, 274, 191, 27 and 5 in the next twelve, most of them shorts and end-of-line spacing on M2 and M3 next to the new cells. Its stubborn-tile and guide-tile passes then took the last five to one, an M2 metal-spacing violation, which held from the 17th pass to the 50th. Each of those passes took under a minute. The 51st, a guide-tile pass, then ran one worker on one thread for more than 15 minutes (``FlexGCWorker`` end-of-line checks inside ``FlexDR::guideTilesFlow``, read by gdb), and had not ended when this record was written. The route ran at 8 threads on a machine shared with release 1.0's sign-off and with CI until about its twelfth pass.
+The detailed route found 7,558 violations in its first pass and took them to 1,465, 1,075, 532, 477, 410, 394, 353, 318, 274, 191, 27 and 5 in the next twelve, most of them shorts and end-of-line spacing on M2 and M3 next to the new cells. Its stubborn-tile and guide-tile passes then took the last five to one, an M2 metal-spacing violation, which held from the 17th pass to the 50th. Each of those passes took under a minute. The 51st, a guide-tile pass, then ran one worker on one thread for about 45 minutes (``FlexGCWorker`` end-of-line checks inside ``FlexDR::guideTilesFlow``, read by gdb) and ended at the same one violation. The 58th, the next guide-tile pass, had run the same way for more than 45 minutes when the session ended, so the route never reached its 64th pass and saved no database. The route ran at 8 threads on a machine shared with release 1.0's sign-off and with CI until about its twelfth pass.
 
 A detailed route of release 1.0's own database
 ----------------------------------------------

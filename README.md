@@ -55,7 +55,7 @@ Release 1.1 is one functional ECO on release 1.0.1's layout with two changes. Th
 - The RTL, constraint, testbench and reset-run changes as patches in `eco/`, which `make eco-src` applies to a copy. On that copy the bench passes 18 of 18 items, coverage and mutants pass at release 1.0's bars (the same five survivors), and the 40 directed reset runs pass. The 12 link runs fail on release 1.0's RTL (r29), and the eight slip-monitor runs fail on the patch without the mend (r31). The link change's review is in `doc/design_review.rst`, rows T1 to T5.
 - `make eco-cones` finds 105 registers and 2 outputs whose logic changes, with 683 gates of new logic, 172 of them for the slip monitor's flag (r31).
 - `make eco-apply` builds those cones on release 1.0's final database (691 cells added, 442 taken out, none of 1.0's moved) and routes them in the patched database (`eco/eco_reroute.tcl`): the 1,047 touched nets get an incremental global route, the 596 nets of 1.0 whose wires covered a new pin keep release 1.0's global route, and one detailed route repairs the rest. It replaces the scratch session of runs 7 to 11, whose scripts (`eco/eco_route.tcl`, `eco/eco_load.tcl`) stay in the tree unused and last ran at `a5699c2` (r30).
-- That detailed route (r31, run 12) took the 7,558 violations of its first pass down to one M2 spacing violation in 16 passes, held there to its 50th pass, and had not ended when this commit was made (its 51st pass ran one worker on one thread for more than 15 minutes). So the ECO has no closure or sign-off at this commit. A detailed route of release 1.0's own database, with one small net released, reports 127 spacing violations that sign-off's DRC does not find in release 1.0 (r31), so the next step is to end the route earlier, save it, and judge what is left with sign-off's DRC.
+- That detailed route (r31, run 12) took the 7,558 violations of its first pass down to one M2 spacing violation in 16 passes, and held there to its 58th pass, where a guide-tile pass ran one worker on one thread for more than 45 minutes, as its 51st had. It saved no database. So the ECO has no closure or sign-off at this commit. A detailed route of release 1.0's own database, with one small net released, reports 127 spacing violations that sign-off's DRC does not find in release 1.0 (r31), so the next step is to end the route earlier, save it, and judge what is left with sign-off's DRC.
 
 Open for 1.1: the ECO's routing, closure, sign-off in all three modes and `--release` with its three faults, its views and model-ports, and `make signoff-eco` in a clean clone. `views/release_1_1/` still holds the views of an earlier layout of the link change alone (r30, run 10), without the slip monitor mend, so they are not release 1.1's views.
 
