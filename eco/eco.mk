@@ -72,9 +72,14 @@ eco-apply: eco-cones
 	    $(OPENROAD_RUN) eco/eco_reroute.tcl'
 	@grep '^eco:\|^eco_reroute:' $(ECO_FLOW)/logs/eco_apply.log
 
-# The nets at the markers that the detailed route leaves, routed again in a session of their own
+# The nets at the markers that the detailed route leaves, and their neighbours, routed again in a session
+# of their own (eco_repair.tcl): a round takes the wires within ECO_REPAIR_REACH um of a marker times the
+# round's number, up to ECO_REPAIR_ROUNDS rounds
+export ECO_REPAIR_REACH = 1.0
+export ECO_REPAIR_ROUNDS = 3
 eco-repair: eco-apply
 	@$(STAGE) $(ECO_FLOW)/5_5_repair.odb $(ECO_FLOW)/logs/eco_repair.log $(STAGE_SETTINGS) \
+	  -v ECO_REPAIR_REACH -v ECO_REPAIR_ROUNDS \
 	  $(ECO_FLOW)/5_5_reroute.odb $(ECO_FLOW)/reports/eco_drc.rpt eco/eco_repair.sh eco/eco_repair.tcl -- \
 	  sh -c '$(ECO_IN_RUN) bash eco/eco_repair.sh $(OPENROAD_RUN)'
 	@grep '^eco_repair:' $(ECO_FLOW)/logs/eco_repair.log
