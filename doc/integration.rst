@@ -39,7 +39,7 @@ Release 1.0.1 changes the views only, and its layout is the same DEF as release 
 Views of release 1.1
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1's views are in ``views/release_1_1/``, written by the same ``make handoff`` writer from the ECO's final database (``make eco-handoff``). Those committed now come from an earlier layout of the link change alone, without the slip monitor's mend, and are not for integration until the ECO is signed off and they are written again. The LEF and the pin order are the same as release 1.0.1's, because the ECO keeps every port, pin and the outline. The SDC files add the ``set_max_delay`` from ``rst_obs_n`` to the ``fab`` clock that bounds the new synchronizer's reset. The ``fab`` port budgets now count from ``u_capture/u_decoder.image_offset[65]`` in place of ``image_offset[28]``, because the reference register is the one whose arrival lies nearest the tree's mean, and on the ECO's wires that is another register of the same tree. The Liberty models are written anew from the ECO's database, whose closure stage trimmed the ``tx`` tree (five clock buffers) and swapped the Vt of 12 other cells, and ``make eco-model-ports`` compares them with the ECO's own timing.
+Release 1.1's views are in ``views/release_1_1/``, written by the same ``make handoff`` writer from the ECO's final database (``make eco-handoff``). Those committed now come from run 14, the first layout of the ECO that the router leaves without markers (``runs/r33_eco_repair.rst``). That layout's whole sign-off has not been run, so they are not yet for integration. The LEF and the pin order are the same as release 1.0.1's, because the ECO keeps every port, pin and the outline. The SDC files add the ``set_max_delay`` from ``rst_obs_n`` to the ``fab`` clock that bounds the new synchronizer's reset. The ``fab`` port budgets now count from ``u_capture/u_decoder.image_offset[93]`` in place of ``image_offset[28]``, because the reference register is the one whose arrival lies nearest the tree's mean, and on the ECO's wires that is another register of the same tree; the ``core`` and ``tx`` references are release 1.0.1's. The Liberty models are written anew from the ECO's database, whose closure stage swapped the Vt of 71 cells, two clock cells of the ``core`` root among them, and ``make eco-model-ports`` compares them with the ECO's own timing.
 
 Release 1.0.1's views stay in ``views/``. Release 1.0.1 is still signed off and rebuilt by ``make signoff``, whose sign-off compares those views with the rebuilt ones, and a top that has integrated 1.0.1 keeps them until it moves to 1.1. A top takes the views of the release whose GDS it uses.
 

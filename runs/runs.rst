@@ -371,3 +371,14 @@ Every run of the flow that decided something, newest last. Up to r04 timing is a
      - 7,489.5, sign-off's cell area (ECO; 7,468.9 in 1.0.1)
      -
      - `r32_eco_marker.rst`
+   * - r33
+     - ``601b165`` (repair stage, run 14)
+     - release 1.1 run 14: the repair stage routes the 31 nets within 1 um of the marker with capture buffer 3's east edge blocked on M2 and on M3's first track: 0 markers; sign-off's routing and frozen checks pass; 2,554 nets rerouted; whole sign-off not run
+     - +15.57 (ECO, flow's report)
+     - 0 (ECO, flow's report)
+     - +10.32 (ECO, flow's report)
+     -
+     - 0 (ECO router and sign-off routing check)
+     -
+     -
+     - `r33_eco_repair.rst`

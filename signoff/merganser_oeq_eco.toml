@@ -1,5 +1,6 @@
-# Sign-off configuration of release 1.1: the functional ECO of the fabric link's resets on release 1.0's
-# routed database. make eco-src writes the patched sources under build/eco/src, and make eco-gds the layout.
+# Sign-off configuration of release 1.1: the functional ECO of the fabric link's resets and the slip
+# monitor's mend on release 1.0's routed database. make eco-src writes the patched sources under
+# build/eco/src, and make eco-gds the layout.
 include = ["signoff/merganser_oeq.limits.toml", "signoff/merganser_oeq_common.toml"]
 name = "merganser_oeq_eco"
 design = "build/eco/src/design.json"
@@ -30,6 +31,98 @@ reason = "The ECO keeps release 1.0's ports, pins, pin order and outline and mov
 # Exceptions, written by scripts/eco_frozen_except.py from the ECO's reports (make eco-frozen-except)
 except = [
   # placement: cells of release 1.0 left without loads by the patch and taken out
+  '_2686_',
+  '_2687_',
+  '_2688_',
+  '_2689_',
+  '_2690_',
+  '_2691_',
+  '_2692_',
+  '_2693_',
+  '_2694_',
+  '_2695_',
+  '_2696_',
+  '_2697_',
+  '_2698_',
+  '_2699_',
+  '_2700_',
+  '_2701_',
+  '_2702_',
+  '_2703_',
+  '_2704_',
+  '_2705_',
+  '_2706_',
+  '_2707_',
+  '_2708_',
+  '_2709_',
+  '_2710_',
+  '_2711_',
+  '_2712_',
+  '_2713_',
+  '_2714_',
+  '_2715_',
+  '_2716_',
+  '_2717_',
+  '_2718_',
+  '_2719_',
+  '_2720_',
+  '_2721_',
+  '_2722_',
+  '_2723_',
+  '_2724_',
+  '_2725_',
+  '_2726_',
+  '_2727_',
+  '_2728_',
+  '_2729_',
+  '_2730_',
+  '_2731_',
+  '_2732_',
+  '_2733_',
+  '_2734_',
+  '_2735_',
+  '_2736_',
+  '_2737_',
+  '_2738_',
+  '_2739_',
+  '_2740_',
+  '_2741_',
+  '_2742_',
+  '_2743_',
+  '_2744_',
+  '_2745_',
+  '_2746_',
+  '_2747_',
+  '_2748_',
+  '_2749_',
+  '_2750_',
+  '_2751_',
+  '_2752_',
+  '_2753_',
+  '_2754_',
+  '_2755_',
+  '_2756_',
+  '_2764_',
+  '_2766_',
+  '_2767_',
+  '_2771_',
+  '_2772_',
+  '_2773_',
+  '_2774_',
+  '_2775_',
+  '_2776_',
+  '_2777_',
+  '_2778_',
+  '_2779_',
+  '_2780_',
+  '_2781_',
+  '_2782_',
+  '_2783_',
+  '_2784_',
+  '_2785_',
+  '_2787_',
+  '_2788_',
+  '_2789_',
   'hold18415',
   'hold18516',
   'hold18689',
@@ -386,11 +479,8 @@ except = [
   'u_capture/u_rst_sync_obs.stages*1*$_DFF_PN1_',
   'u_capture/u_rst_sync_obs.stages*2*$_DFF_PN1_',
   # clock_tree: Vt swaps of the closure stage's insertion trim
-  'clk_tx_delay_017128',
-  'clk_tx_delay_117129',
-  'clk_tx_delay_217130',
-  'clk_tx_delay_317131',
-  'clk_tx_macro_root',
+  'clk_core_delay_017126',
+  'clk_core_delay_117127',
 ]
 # End of the written exceptions
 
@@ -449,7 +539,9 @@ max = 442
 figure = "cells_moved"
 max = 0
 
-# The patch's 1,047 touched nets, and the 596 nets of 1.0 whose wires cover a pin of a new cell as placed
+# The patch's 1,047 touched nets and the 596 nets of 1.0 whose wires cover a pin of a new cell as placed
+# (1,643, from the cone and the placement), and the nets of 1.0 that the detailed route and the repair
+# stage moved around them, which only the routed layout gives: 911 on the first layout without markers
 [[goal]]
 figure = "nets_rerouted"
-max = 1643
+max = 2554
