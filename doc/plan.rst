@@ -758,4 +758,4 @@ The slip monitor's new flag alone brings 172 of the gates. Synthesis of the patc
 
 ``eco/eco_reroute.tcl`` routes the patch in the patched database. The touched nets get an incremental global route. A held wire on M1 or M2 over a pin of a new cell (or within 18 nm of it) would leave the router no way onto that pin, so those nets of 1.0 lose their wires too, and they keep their global route of release 1.0, so that they are routed along their old paths. One detailed route then routes every net without wires and repairs the violations that the new wires cause, and it ends at its pass 20, since a marker that it cannot clear by then it has held for dozens of passes (r31, r32). Where it repairs, it can move wires of nets of 1.0 next to the new ones, and how many it moves does not follow from the cone. ``eco/eco_repair.tcl`` then takes the wires off every net at a marker that the route left, and off every other signal net with a wire on the marker's layer or a routing layer next to it within 1 um of the marker, in a session of its own, and routes them again along their guides (a second and third round widen the reach to 2 and 3 um if markers are left). Where a marker lies against a macro's edge, the router has run a net along the first track beside the macro, off which no via within the macro's span keeps the spacing to the macro's obstruction, and release 1.0's route used none of those tracks. For the repair's routes that edge is blocked outside the macro, on the marker's layer by a strip of minimum width and on a layer next to it that runs along the edge by a strip one pitch wide, and the strips are taken out before the database is saved (r33). A router in a new session can stop at a pin of a net that the ECO did not touch, finding no access point among the wires around it (DRT-1231), so ``eco/eco_repair.sh`` routes that pin's net again too and starts the session anew. The closure stage starts from the repaired database.
 
-The ECO's own sign-off goals follow from this table: at most 691 cells added (683, 4 and 4), at most 442 removed and none of 1.0's cells moved. Of the nets rerouted, the 1,047 touched nets and the 596 nets of 1.0 over new pins follow from the cone and the placement, 1,643 in all. The nets of 1.0 that the detailed route moves where it repairs come on top, and their count can only be measured on the routed ECO. The goal is therefore the count of the first layout without markers, run 14: 2,554 nets rerouted, of which 911 are nets of 1.0 that the detailed route and the repair stage moved (r33). It was set from that run, so it bounds a rebuild of the same layout, and it does not predict another patch's count. The closure stage after the patch swaps Vt only, so it adds to none of these. Every other limit is the specification's, as for 1.0, with 1.0's closure margins as the ECO's targets: setup at least +15 ps at SS and hold at least +10 ps at FF in every mode, insertion within 5 ps of 380 ps (core) and 350 ps (tx), skew under 80 ps and IR drop under 3% per rail.
+The ECO's own sign-off goals follow from this table: at most 691 cells added (683, 4 and 4), at most 442 removed and none of 1.0's cells moved. Of the nets rerouted, the 1,047 touched nets and the 596 nets of 1.0 over new pins follow from the cone and the placement, 1,643 in all. The goal is that derived bound, 1,643 nets rerouted. The detailed route and the repair stage also move nets of 1.0 beside the new wires, which neither the cone nor the placement gives, so the routed layout exceeds the goal: run 14 rerouted 2,554 nets, 911 of them nets of 1.0 that the router moved (r33). That excess is a miss and stands in ``signoff/pending`` with its figure, so release 1.1 is not signed off while it stands. The closure stage after the patch swaps Vt only, so it adds to none of these. Every other limit is the specification's, as for 1.0, with 1.0's closure margins as the ECO's targets: setup at least +15 ps at SS and hold at least +10 ps at FF in every mode, insertion within 5 ps of 380 ps (core) and 350 ps (tx), skew under 80 ps and IR drop under 3% per rail.

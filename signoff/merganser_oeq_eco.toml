@@ -539,9 +539,10 @@ max = 442
 figure = "cells_moved"
 max = 0
 
-# The patch's 1,047 touched nets and the 596 nets of 1.0 whose wires cover a pin of a new cell as placed
-# (1,643, from the cone and the placement), and the nets of 1.0 that the detailed route and the repair
-# stage moved around them, which only the routed layout gives: 911 on the first layout without markers
+# The patch's 1,047 touched nets and the 596 nets of 1.0 whose wires cover a pin of a new cell as placed,
+# 1,643 in all, derived from the cone and the placement. The routed layout exceeds it, because the
+# detailed route and the repair stage also move nets of 1.0 that neither gives; the miss stands in
+# signoff/pending with its figure
 [[goal]]
 figure = "nets_rerouted"
-max = 2554
+max = 1643

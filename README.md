@@ -56,7 +56,7 @@ Release 1.1 is one functional ECO on release 1.0.1's layout with two changes. Th
 - `make eco-cones` finds 105 registers and 2 outputs whose logic changes, with 683 gates of new logic, 172 of them for the slip monitor's flag (r31).
 - `make eco-apply` builds those cones on release 1.0's final database (691 cells added, 442 taken out, none of 1.0's moved) and routes them in the patched database (`eco/eco_reroute.tcl`): the 1,047 touched nets get an incremental global route, the 596 nets of 1.0 whose wires covered a new pin keep release 1.0's global route, and one detailed route, which ends at its pass 20, repairs the rest. It replaces the scratch session of runs 7 to 11, whose scripts (`eco/eco_route.tcl`, `eco/eco_load.tcl`) stay in the tree unused and last ran at `a5699c2` (r30). `make eco-repair` (`eco/eco_repair.sh`, `eco/eco_repair.tcl`) then routes the nets at the route's last markers and their neighbours again in a session of its own, and the closure stage starts from its database.
 - Run 13 (r32; `make eco-apply` at `ae7bcf6`, on r31's build of release 1.0) saved the route at pass 20 with one marker: `eco_net_5086`, a new net on the first M3 track east of capture buffer 3, jogs onto M2 with a via pad 15 nm from the buffer's M2 obstruction, where the rule is 18 nm. Its whole sign-off, before a repair stage existed, failed only `routing` (that marker), `goals` and `record` (r32).
-- Run 14 (r33; `make eco-handoff` at `601b165` on run 13's routed database): the repair stage routes the marker's net and the 30 other signal nets within 1 um of it again, with the buffer's east edge blocked for its routes on M2 and on M3's first track, and left **0 markers** and 0 antenna violations. Sign-off's `routing` check passes (6 of 6), and so does `frozen` (7 of 7) with the exceptions written from run 14, which are committed. 2,554 nets are rerouted: 1,643 from the cone and the placement and 911 nets of 1.0 that the router moved; the goal is now that count (specification, section *Release 1.1 ECO*). The flow's own final reports (not sign-off's) give setup +15.57 ps at SS (wide) and hold +10.32 ps at FF in every mode. `views/release_1_1/` holds the views written from run 14.
+- Run 14 (r33; `make eco-handoff` at `601b165` on run 13's routed database): the repair stage routes the marker's net and the 30 other signal nets within 1 um of it again, with the buffer's east edge blocked for its routes on M2 and on M3's first track, and left **0 markers** and 0 antenna violations. Sign-off's `routing` check passes (6 of 6), and so does `frozen` (7 of 7) with the exceptions written from run 14, which are committed. 2,554 nets are rerouted: 1,643 from the cone and the placement and 911 nets of 1.0 that the router moved. The goal is the derived 1,643 (specification, section *Release 1.1 ECO*), so this is a miss, listed in `signoff/pending`; while it stands, release 1.1 is not signed off and `--release` fails on it. The flow's own final reports (not sign-off's) give setup +15.57 ps at SS (wide) and hold +10.32 ps at FF in every mode. `views/release_1_1/` holds the views written from run 14.
 
 Open for 1.1: the ECO's whole sign-off on run 14 (slack, IR drop, DRC, faults and `rebuilt` are not yet measured on it), its rows in `runs/signoff.csv` (`--record`), `--release` with its third fault, the own checks, simulations and model-ports on the ECO, and `make signoff` in a fresh clone with an empty `build/`. The repair stage's scratch tries of r32 and r33 were not committed; `eco/eco_route.tcl` and `eco/eco_load.tcl`, the scripts of the earlier scratch routing session, stay in the tree unused and last ran at `a5699c2` (r30).
 
