@@ -9,18 +9,28 @@ FINAL_NETLIST = $(FLOW_DIR)/6_final.v
 
 .PHONY: signoff correlation stage-checksums own-checks own-sims own-clock own-slvt own-scan own-floorplan own-xprop own-rate-switch
 
-# A clean rebuild: the flow's outputs go first, and final is followed by gds because sign-off reads
-# the GDS, and by the hand-off views, which sign-off compares with the committed ones ([[rebuilt]])
-# and model-ports times against the block. Release 1.1's ECO then runs on release 1.0's final
-# database (signoff-eco, in eco/eco.mk).
-# Every check runs even when an earlier one fails, so one run lists all the next work.
+# The rebuild and sign-off of both releases. Every flow stage is keyed on the content of its inputs, its
+# settings and its command line (flow/stage.sh), so in a clean clone with an empty build/ every stage is
+# built, and a run that was stopped goes on from the last stage that it saved, in the same checkout path.
+# final is followed by gds because sign-off reads the GDS, and by the hand-off views, which sign-off
+# compares with the committed ones ([[rebuilt]]) and model-ports times against the block. Release 1.0's
+# sign-off, own checks and simulations then run beside release 1.1's ECO (signoff-eco, in eco/eco.mk),
+# which starts from release 1.0's final database; release 1.0's part writes build/signoff/release_1_0.log,
+# which is printed at the end. Every check runs even when an earlier one fails, so one run lists all the
+# next work.
 signoff:
-	rm -rf $(FLOW_DIR) $(HANDOFF_DIR) build/signoff/full $(OWN_DIR)
+	rm -rf $(HANDOFF_DIR) build/signoff/full build/signoff/release_1_0.log $(OWN_DIR)
 	$(MAKE) --no-print-directory final gds handoff
+	@mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory -k own-checks own-sims correlation model-ports || status=1; \
+	( part=0; \
+	  signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || part=1; \
+	  $(MAKE) --no-print-directory -k own-checks own-sims correlation model-ports || part=1; \
+	  exit $$part ) > build/signoff/release_1_0.log 2>&1 & release_1_0=$$!; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	wait $$release_1_0 || status=1; \
+	echo "signoff: release 1.0's sign-off and own checks (build/signoff/release_1_0.log):"; \
+	cat build/signoff/release_1_0.log; \
 	exit $$status
 
 # Checks on the final database and netlist

@@ -152,11 +152,12 @@ eco-signoff: eco-handoff
 eco-frozen-except:
 	python3 scripts/eco_frozen_except.py $(ECO_FLOW) signoff/merganser_oeq_eco.toml
 
-# Release 1.1 in make signoff, after release 1.0: the ECO's stages and views from release 1.0's final
-# database, its sign-off, and our own checks and simulations of it
+# Release 1.1 in make signoff, after release 1.0's flow: the ECO's stages (each keyed on the content of its
+# inputs, as release 1.0's) and views from release 1.0's final database, its sign-off, and our own checks
+# and simulations of it
 .PHONY: signoff-eco
 signoff-eco:
-	rm -rf $(ECO_FLOW) $(ECO_DIR)/handoff $(ECO_DIR)/own build/signoff/eco
+	rm -rf $(ECO_DIR)/handoff $(ECO_DIR)/own build/signoff/eco
 	$(MAKE) --no-print-directory eco-handoff
 	status=0; \
 	python3 scripts/eco_frozen_except.py --check $(ECO_FLOW) signoff/merganser_oeq_eco.toml || status=1; \
