@@ -3,7 +3,7 @@ Runs
 
 Every run of the flow that decided something, newest last. Up to r04 timing is at the slow corner (SS, 0.63 V, 100 C) in wide mode with the flow's SDC (904.2 ps, 27.2 ps setup uncertainty, 5% OCV, 10% on the macros' typical views, scan flops in place, ``scan_en`` free) and ideal clocks. From r07 on the clocks are propagated through the built trees, and from r09 on the figures are the sign-off command's, as the worst over all three modes (setup at SS, hold at any corner). Hold is at the fast corner unless the record says otherwise. Figures resting on the fakeram views are estimates, since those views are typical only.
 
-``signoff.csv`` is written by ``signoff run signoff/merganser_oeq.toml --record`` and holds the figures of r19 (a second sign-off run on the release run's database, with ``--record``), against which the sign-off's ``record`` check compares later runs.
+``signoff.csv`` is written by ``signoff run ... --record`` and holds the figures of r19 for release 1.0 (a second sign-off run on the release run's database, with ``--record``) and the four bench figures of release 1.1 from r34 (``--only lock,design,bench,coverage,mutants --record`` on the patched copy), against which the sign-off's ``record`` check compares later runs. Release 1.1 has no recorded layout figures yet.
 
 .. list-table::
    :header-rows: 1
@@ -382,3 +382,14 @@ Every run of the flow that decided something, newest last. Up to r04 timing is a
      -
      -
      - `r33_eco_repair.rst`
+   * - r34
+     - ``c9b4a83`` (clean clone, new machine)
+     - release 1.0.1 rebuilt from an empty ``build/``: SIGNOFF PASS (31), the same DEF as r19 at all 18 stages, own checks pass (model-ports unfinished); release 1.1's faults (2 of 2), bench, coverage and mutants pass on the patched copy; the ECO's route stopped in its first pass at the session's end
+     - +16.4 (1.0.1)
+     - 0 (1.0.1)
+     - +10.3 (1.0.1)
+     - 0
+     - 0 (1.0.1)
+     - 7,468.9 (1.0.1)
+     - 55.57% (1.0.1)
+     - `r34_release_1_0_1_rebuild.rst`

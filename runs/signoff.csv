@@ -16,3 +16,7 @@ merganser_oeq,setup_slack_ns,0.016418
 merganser_oeq,synth_cells,52935
 merganser_oeq,timed_endpoints,36075
 merganser_oeq,wire_length_um,529310
+merganser_oeq_eco,bench_cycles,4336
+merganser_oeq_eco,bench_samples_per_kcycle,2000
+merganser_oeq_eco,bench_steady_end_ns,3895
+merganser_oeq_eco,bench_steady_start_ns,1635

@@ -10,7 +10,7 @@ The capture buffers stand along the north edge, the reference buffers in two gro
 
 ## Release 1.0.1
 
-Release 1.0.1 is release 1.0's layout with hand-off views that rebuild the same in any checkout. The layout, RTL, testbench, constraints and flow stages are release 1.0's, and the release run rebuilt the same DEF after every one of the 18 stages. Its release run, r27, was `make signoff` in a clean clone of commit `a2206a8` at another path than the one where the committed views were written, beside the lock and with an empty `build/`. Sign-off gave **SIGNOFF PASS** with 31 checks passed, the lock compared and `rebuilt` 14 of 14, and every own check and simulation passed. The model-ports step of that commit failed on an error in its own predictions that the next commit fixed, so the clone was brought to commit `52bfe1f`, which changes no flow input, and `make model-ports` and `signoff run signoff/merganser_oeq.toml --release` then passed on the same build (r27). r30 rebuilt it once more in a clean clone, from `91cd489` up to the detailed route and at `9abc685` after it (the first commit had a make target clash that stopped `make final`; the fix changes no stage input): SIGNOFF PASS with 31 checks passed, the same DEF after all 18 stages, and every own check, the correlation and model-ports passed. r31 rebuilt it again in a clean clone of `5dbe8f4`, with the same result: SIGNOFF PASS with 31 checks passed, the same DEF after all 18 stages, and every own check, the correlation and model-ports passed. `signoff/pending` is empty.
+Release 1.0.1 is release 1.0's layout with hand-off views that rebuild the same in any checkout. The layout, RTL, testbench, constraints and flow stages are release 1.0's, and the release run rebuilt the same DEF after every one of the 18 stages. Its release run, r27, was `make signoff` in a clean clone of commit `a2206a8` at another path than the one where the committed views were written, beside the lock and with an empty `build/`. Sign-off gave **SIGNOFF PASS** with 31 checks passed, the lock compared and `rebuilt` 14 of 14, and every own check and simulation passed. The model-ports step of that commit failed on an error in its own predictions that the next commit fixed, so the clone was brought to commit `52bfe1f`, which changes no flow input, and `make model-ports` and `signoff run signoff/merganser_oeq.toml --release` then passed on the same build (r27). r30 rebuilt it once more in a clean clone, from `91cd489` up to the detailed route and at `9abc685` after it (the first commit had a make target clash that stopped `make final`; the fix changes no stage input): SIGNOFF PASS with 31 checks passed, the same DEF after all 18 stages, and every own check, the correlation and model-ports passed. r31 rebuilt it again in a clean clone of `5dbe8f4`, with the same result: SIGNOFF PASS with 31 checks passed, the same DEF after all 18 stages, and every own check, the correlation and model-ports passed. r34 rebuilt it on a new machine in a clean clone of `c9b4a83` with an empty `build/`: SIGNOFF PASS with 31 checks passed, `rebuilt` 14 of 14 and the lock compared, the same DEF after all 18 stages as r19, and every own check, the simulations and the correlation passed (`make model-ports` did not finish within the session). `signoff/pending` holds one row, release 1.1's `nets_rerouted` goal, and none of release 1.0.1.
 
 | Target (the specification's) | Measured in r27 (the same as r26) |
 |---|---|
@@ -57,8 +57,9 @@ Release 1.1 is one functional ECO on release 1.0.1's layout with two changes. Th
 - `make eco-apply` builds those cones on release 1.0's final database (691 cells added, 442 taken out, none of 1.0's moved) and routes them in the patched database (`eco/eco_reroute.tcl`): the 1,047 touched nets get an incremental global route, the 596 nets of 1.0 whose wires covered a new pin keep release 1.0's global route, and one detailed route, which ends at its pass 20, repairs the rest. It replaces the scratch session of runs 7 to 11, whose scripts (`eco/eco_route.tcl`, `eco/eco_load.tcl`) stay in the tree unused and last ran at `a5699c2` (r30). `make eco-repair` (`eco/eco_repair.sh`, `eco/eco_repair.tcl`) then routes the nets at the route's last markers and their neighbours again in a session of its own, and the closure stage starts from its database.
 - Run 13 (r32; `make eco-apply` at `ae7bcf6`, on r31's build of release 1.0) saved the route at pass 20 with one marker: `eco_net_5086`, a new net on the first M3 track east of capture buffer 3, jogs onto M2 with a via pad 15 nm from the buffer's M2 obstruction, where the rule is 18 nm. Its whole sign-off, before a repair stage existed, failed only `routing` (that marker), `goals` and `record` (r32).
 - Run 14 (r33; `make eco-handoff` at `601b165` on run 13's routed database): the repair stage routes the marker's net and the 30 other signal nets within 1 um of it again, with the buffer's east edge blocked for its routes on M2 and on M3's first track, and left **0 markers** and 0 antenna violations. Sign-off's `routing` check passes (6 of 6), and so does `frozen` (7 of 7) with the exceptions written from run 14, which are committed. 2,554 nets are rerouted: 1,643 from the cone and the placement and 911 nets of 1.0 that the router moved. The goal is the derived 1,643 (specification, section *Release 1.1 ECO*), so this is a miss, listed in `signoff/pending`; while it stands, release 1.1 is not signed off and `--release` fails on it. The flow's own final reports (not sign-off's) give setup +15.57 ps at SS (wide) and hold +10.32 ps at FF in every mode. `views/release_1_1/` holds the views written from run 14.
+- r34 (a clean clone of `c9b4a83` on a new machine, with an empty `build/`): run 14's database was lost with the old machine, so the ECO's layout is being rebuilt from release 1.0.1 by the same stages. The checks of release 1.1 that read no layout pass there: the ECO's two faults that are not release-only, `eco_fix_reverted` and `eco_slip_not_kept`, are caught (`signoff run ... --only faults`), the patched copy's lock, design, bench (18 of 18), coverage and mutants items pass with their four bench figures recorded in `runs/signoff.csv`, and the four-state, rate-switch and 40 directed reset runs pass (`make eco-sims`). The ECO's synthesis, cones and placement repeated runs 13 and 14 (691 cells added, 442 taken out, 1,047 touched nets and 596 nets of 1.0 released); its detailed route was in its first pass when the session's time ran out, and it was stopped there.
 
-Open for 1.1: the ECO's whole sign-off on run 14 (slack, IR drop, DRC, faults and `rebuilt` are not yet measured on it), its rows in `runs/signoff.csv` (`--record`), `--release` with its third fault, the own checks, simulations and model-ports on the ECO, and `make signoff` in a fresh clone with an empty `build/`. The repair stage's scratch tries of r32 and r33 were not committed; `eco/eco_route.tcl` and `eco/eco_load.tcl`, the scripts of the earlier scratch routing session, stay in the tree unused and last ran at `a5699c2` (r30).
+Open for 1.1: the ECO's layout, rebuilt from release 1.0.1 as in runs 13 and 14 (`make eco-handoff`), and on it the whole sign-off (slack, IR drop, DRC, LVS, equivalence, crossings, gate simulation, `frozen`, `routing`, `rebuilt` and `goals` have not been measured on run 14's layout), `--record` for the rest of its figures, `--release` with its third fault, the own checks and model-ports on the ECO, and one `make signoff` in a fresh clone with an empty `build/`. The `nets_rerouted` goal is missed by run 14 (2,554 against 1,643) and listed in `signoff/pending`, so release 1.1's verdict is at best SIGNOFF OPEN. The repair stage's scratch tries of r32 and r33 were not committed; `eco/eco_route.tcl` and `eco/eco_load.tcl`, the scripts of the earlier scratch routing session, stay in the tree unused and last ran at `a5699c2` (r30).
 
 ## Build and test
 
@@ -66,9 +67,9 @@ The test command, which `.ci/run` calls after `scripts/install_deps.sh`, is
 
     make ci
 
-It runs the reference model's tests, the unit tests, the testbench through the sign-off command (`signoff run signoff/merganser_oeq.toml --only lock,design,bench,coverage,mutants`), the TAPS 4 simulation, the four-state, rate-switch and directed reset simulations, the same sign-off items and the directed reset runs on release 1.1's patched copy (`make eco-bench-check eco-resets`), the flow through global placement with its checks, the floorplan and scan check on the stitched database, and `signoff run --early` on the placed database. It ends with a line `steps: N passed, M failed`. On a clean clone of commit `0515faf` with an empty HOME it passed all 12 steps in 77 minutes, on a machine shared with a layout build and the ECO's routing (r31; r27 took 42 minutes on `dd3f792` with the machine to itself). The later commits change no file that these steps read except the ECO's sign-off configuration, of which these steps read only the lock, design, bench, coverage and mutants entries, and `eco/eco.mk`, whose targets that these steps run they leave as they were. CI's own run of `.ci/run` on `aa9cc96` passed in 66 minutes. The statement of work aims at about 20 minutes. The patched copy's bench, coverage, mutants and 40 reset runs took 43 of the 77 minutes.
+It runs the reference model's tests, the unit tests, the testbench through the sign-off command (`signoff run signoff/merganser_oeq.toml --only lock,design,bench,coverage,mutants`), the TAPS 4 simulation, the four-state, rate-switch and directed reset simulations, the same sign-off items and the directed reset runs on release 1.1's patched copy (`make eco-bench-check eco-resets`), the flow through global placement with its checks, the floorplan and scan check on the stitched database, and `signoff run --early` on the placed database. It ends with a line `steps: N passed, M failed`. On a clean clone of commit `0515faf` with an empty HOME it passed all 12 steps in 77 minutes, on a machine shared with a layout build and the ECO's routing (r31; r27 took 42 minutes on `dd3f792` with the machine to itself). The later commits change no file that these steps read except the ECO's sign-off configuration, of which these steps read only the lock, design, bench, coverage and mutants entries, and `eco/eco.mk`, whose targets that these steps run they leave as they were. CI's own run of `.ci/run` on `aa9cc96` passed in 66 minutes, and `.ci/run` on a clean clone of `c9b4a83` with an empty HOME passed all 12 steps in 94 minutes beside release 1.0's flow (r34). The statement of work aims at about 20 minutes. The patched copy's bench, coverage, mutants and 40 reset runs took 43 of the 77 minutes.
 
-`make signoff` rebuilds the flow from a clean `build/flow` to the final database and GDS, writes the hand-off views, runs the whole sign-off (`signoff run signoff/merganser_oeq.toml`), then the project's own checks and simulations, the comparison of the flow's final timing with sign-off's (`make correlation`) and the ports timed through each Liberty view (`make model-ports`). It then runs `make signoff-eco`, which builds release 1.1's ECO from that final database, writes its views, runs its sign-off (`signoff/merganser_oeq_eco.toml`) and the same own checks and simulations on it. In r26 the flow took 2 hours 6 minutes from an empty `build/` to the GDS at 8 threads, the views 4 minutes and the sign-off run 16 minutes, and the whole target 2 hours 57 minutes. The own checks cover what the sign-off command does not measure: skew and insertion per domain, mode and corner (`scripts/clock_tree.tcl`), utilization, outline and the floorplan targets on the final database (`scripts/check_floorplan.tcl`), the SLVT share (`scripts/vt_share.tcl`), the scan shift through every chain of the final netlist (`tests/scan`), the rate switch (`tests/rate_switch`), the four-state simulation after reset (`tests/xprop`) and the directed reset runs (`tests/resets`).
+`make signoff` builds the flow to the final database and GDS and writes the hand-off views. It then runs release 1.0's whole sign-off (`signoff run signoff/merganser_oeq.toml`), the project's own checks and simulations, the comparison of the flow's final timing with sign-off's (`make correlation`) and the ports timed through each Liberty view (`make model-ports`), with their output in `build/signoff/release_1_0.log`, and beside them `make signoff-eco`, which builds release 1.1's ECO from that final database, writes its views, runs its sign-off (`signoff/merganser_oeq_eco.toml`) and the same own checks and simulations on it. Every flow stage is keyed on the content of its inputs, settings and command line, so in a clean clone with an empty `build/` everything is built, and a run that was stopped goes on from its last saved stage when it is started again in the same checkout path (the ECO's stages name the checkout's absolute path). In r26 the flow took 2 hours 6 minutes from an empty `build/` to the GDS at 8 threads, the views 4 minutes and the sign-off run 16 minutes. In r34, on a new machine and with CI and simulations beside it, the flow and views took 4 hours 59 minutes and the sign-off run 33 minutes, so the whole target, with the ECO's stages (about 3 hours in runs 13 and 14), takes more than one working session here. The own checks cover what the sign-off command does not measure: skew and insertion per domain, mode and corner (`scripts/clock_tree.tcl`), utilization, outline and the floorplan targets on the final database (`scripts/check_floorplan.tcl`), the SLVT share (`scripts/vt_share.tcl`), the scan shift through every chain of the final netlist (`tests/scan`), the rate switch (`tests/rate_switch`), the four-state simulation after reset (`tests/xprop`) and the directed reset runs (`tests/resets`).
 
 `make handoff` writes `build/handoff/`: the GDS, the LEF abstract, the netlist, the SPEF, the constraints of each mode as plain SDC, a Liberty timing view for each mode at SS, TT and FF, and the pin order (`merganser_oeq_pins.csv`). The text views that integration receives (LEF, Liberty, SDC and pin order) are committed under `views/`, generated by `make handoff` and marked so in their first line; sign-off's `rebuilt` check compares them with the ones that each `make signoff` writes. The GDS, netlist and SPEF stay build outputs.
 
